@@ -1,0 +1,640 @@
+Interface specification
+=======================
+
+The raster partition takes set-up triangles on a 256-bit stream, draws them into
+one 64x48-pixel screen bin held in its tile buffer, and moves the bin to and
+from the L2 over a 256-bit AXI4 master. Software controls it through AXI4-Lite
+registers. This document gives everything that can be seen at the ports and
+registers, and is the reference for the testbench and the reference model.
+
+Pixel ``(x, y)`` has ``x`` from 0 to 63, increasing to the east, and ``y``
+from 0 to 47, increasing downwards. Quad ``(qx, qy)`` holds the four pixels
+``(2qx + i, 2qy + j)`` with ``i, j`` in 0 and 1, and the bin holds 32x24 quads.
+Pixel ``p = 2j + i`` is the quad's pixel number.
+
+
+Ports
+-----
+
+Every input is sampled and every output is driven at the rising edge of its
+clock. No output depends combinationally on an input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 
+     - core clock, 1.0 GHz
+   * - ``reg_clk``
+     - in
+     - 
+     - register clock, 500 MHz, divided from ``clk`` with aligned rising edges
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - core reset, synchronous, active low
+   * - ``reg_rst_n``
+     - in
+     - ``reg_clk``
+     - register reset, synchronous, active low
+   * - ``prim_valid``, ``prim_ready``
+     - in, out
+     - ``clk``
+     - primitive beat handshake
+   * - ``prim_data[255:0]``
+     - in
+     - ``clk``
+     - primitive beat
+   * - ``prim_last``
+     - in
+     - ``clk``
+     - marks the third beat of a triangle
+   * - ``prim_abort``
+     - in
+     - ``clk``
+     - marks a transfer that discards an unfinished triangle
+   * - ``l2_*``
+     - 
+     - ``clk``
+     - AXI4 master to the L2, see below
+   * - ``cfg_*``
+     - 
+     - ``reg_clk``
+     - AXI4-Lite slave, see below
+   * - ``cfg_irq``
+     - out
+     - ``reg_clk``
+     - interrupt, active high
+   * - ``scan_en``
+     - in
+     - 
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - 
+     - scan chains, see the plan
+
+Scan outputs are driven low in the RTL and connected when the chains are
+stitched. ``scan_en`` must be 0 in functional operation.
+
+
+Primitive input
+---------------
+
+A transfer takes place at a rising edge of ``clk`` where ``prim_valid`` and
+``prim_ready`` are both high. A triangle is three transfers. The triangle word
+``T[767:0]`` is sent as beat 0 (``T[255:0]``), beat 1 (``T[511:256]``) and beat
+2 (``T[767:512]``), and the sender sets ``prim_last`` on beat 2 only.
+``prim_ready`` may fall in any cycle, and a sender must hold the beat while
+``prim_valid`` is high and ``prim_ready`` is low. Whenever the tiles keep up,
+the partition accepts one beat every cycle.
+
+Framing follows ``prim_last``. The beats since the last transfer that carried
+``prim_last`` or ``prim_abort`` (or since reset) form the current triangle.
+A transfer with ``prim_last`` that ends exactly three beats completes a
+triangle, which is drawn. One that ends fewer or more than three beats drops
+the whole triangle, and the drop counter (``DROP_COUNT``) counts one. A
+transfer with ``prim_abort`` high carries no triangle data, ignores
+``prim_last`` and ``prim_data``, and discards the current triangle; if that
+triangle had at least one beat, ``DROP_COUNT`` counts one. A sender that has
+been reset alone must send one abort transfer before its next triangle, so
+that a triangle that it cut short cannot join the next one.
+
+Triangles are drawn in the order in which they were accepted.
+
+Triangle word
+~~~~~~~~~~~~~
+
+All coefficients are two's complement. Each plane ``P`` is evaluated at the
+centre of pixel ``(x, y)`` as ``P(x, y) = C + A·x + B·y``, where ``C`` is the
+value at the centre of pixel ``(0, 0)`` of the bin and ``x`` and ``y`` are
+integers. Every evaluation is therefore an exact sum of whole-pixel steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - bits of ``T``
+     - field
+     - format
+   * - ``[31:0]``, ``[63:32]``, ``[95:64]``
+     - edge 0 A, B, C
+     - 32 bits, 8 fraction bits (units of 1/256)
+   * - ``[127:96]`` to ``[191:160]``
+     - edge 1 A, B, C
+     - as edge 0
+   * - ``[223:192]`` to ``[287:256]``
+     - edge 2 A, B, C
+     - as edge 0
+   * - ``[319:288]``, ``[351:320]``, ``[383:352]``
+     - depth A, B, C
+     - 32 bits, 4 fraction bits (units of 1/16 of a depth step)
+   * - ``[384 + 72k + 23 : 384 + 72k]``
+     - colour channel k, A
+     - 24 bits, 12 fraction bits; k = 0 red, 1 green, 2 blue, 3 alpha
+   * - ``[384 + 72k + 47 : 384 + 72k + 24]``
+     - colour channel k, B
+     - as above
+   * - ``[384 + 72k + 71 : 384 + 72k + 48]``
+     - colour channel k, C
+     - as above
+   * - ``[767:672]``
+     - draw state ``S[95:0]``
+     - see below
+
+.. list-table:: Draw state
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - bits of ``S``
+     - field
+     - meaning
+   * - ``[5:0]``, ``[11:6]``
+     - ``xmin``, ``xmax``
+     - bounding box in pixels, inclusive
+   * - ``[17:12]``, ``[23:18]``
+     - ``ymin``, ``ymax``
+     - bounding box in pixels, inclusive; rows above 47 do not exist
+   * - ``[26:24]``
+     - ``depth_func``
+     - comparison function, see below
+   * - ``[27]``
+     - ``depth_write``
+     - depth write enable
+   * - ``[30:28]``
+     - ``stencil_func``
+     - comparison function
+   * - ``[38:31]``
+     - ``stencil_ref``
+     - reference value
+   * - ``[46:39]``
+     - ``stencil_read_mask``
+     - mask applied to both sides of the stencil test
+   * - ``[54:47]``
+     - ``stencil_write_mask``
+     - bits of the stencil value that may change
+   * - ``[57:55]``, ``[60:58]``, ``[63:61]``
+     - ``sfail_op``, ``zfail_op``, ``zpass_op``
+     - stencil operations, see below
+   * - ``[64]``
+     - ``blend_enable``
+     - blending on
+   * - ``[68:65]``, ``[72:69]``
+     - ``src_factor``, ``dst_factor``
+     - blend factors, see below
+   * - ``[76:73]``
+     - ``color_mask``
+     - colour write mask: bit 0 red, 1 green, 2 blue, 3 alpha
+   * - ``[95:77]``
+     - 
+     - reserved, ignored
+
+Coverage
+~~~~~~~~
+
+A pixel is covered when it lies inside the bounding box and, for each edge
+``i``, ``E_i(x, y) > 0``, or ``E_i(x, y) = 0`` and the edge is a top or left
+edge. An edge is a left edge when ``A > 0``, and a top edge when ``A = 0`` and
+``B > 0``. Inside a triangle every edge function is positive. Two triangles
+that share an edge with opposite coefficients therefore never both cover a
+pixel on it, and together cover every such pixel once. Edge sums are exact:
+the partition evaluates them with enough bits that no sum overflows.
+
+Pixel values
+~~~~~~~~~~~~
+
+At a covered pixel, the fragment depth is ``clamp(floor(Z(x, y) / 16), 0,
+2^24 - 1)`` and each colour channel is ``clamp(floor(P_k(x, y) / 4096), 0,
+255)``.
+
+Per-pixel operations
+--------------------
+
+Each covered pixel of a triangle is processed in this order. ``Zold`` and
+``Sold`` are the depth and stencil stored for the pixel, with the effects of
+every earlier triangle applied.
+
+1. Stencil test: ``(stencil_ref & stencil_read_mask) FUNC (Sold & stencil_read_mask)``.
+   If it fails, the stencil value becomes ``sfail_op`` applied to ``Sold``, and
+   nothing else changes.
+2. Depth test: ``Znew FUNC Zold``. If it fails, the stencil value becomes
+   ``zfail_op`` applied to ``Sold``, and nothing else changes.
+3. Both pass: the stencil value becomes ``zpass_op`` applied to ``Sold``, the
+   depth becomes ``Znew`` if ``depth_write`` is set, and every channel enabled
+   in ``color_mask`` takes the blended colour.
+
+A stencil value written by an operation ``OP`` is ``(Sold & ~stencil_write_mask)
+| (OP(Sold) & stencil_write_mask)``. A pixel that is not covered is unchanged.
+
+.. list-table:: Comparison functions (depth and stencil)
+   :header-rows: 1
+
+   * - code
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - passes when
+     - never
+     - ``<``
+     - ``=``
+     - ``<=``
+     - ``>``
+     - ``!=``
+     - ``>=``
+     - always
+
+For the depth test the left operand is ``Znew`` and the right ``Zold``; for the
+stencil test the left is the masked reference and the right the masked stored
+value. All compares are unsigned.
+
+.. list-table:: Stencil operations
+   :header-rows: 1
+
+   * - code
+     - operation
+   * - 0
+     - keep ``Sold``
+   * - 1
+     - zero
+   * - 2
+     - replace with ``stencil_ref``
+   * - 3
+     - increment, saturating at 255
+   * - 4
+     - decrement, saturating at 0
+   * - 5
+     - bitwise invert
+   * - 6
+     - increment, wrapping
+   * - 7
+     - decrement, wrapping
+
+Blending
+~~~~~~~~
+
+The source colour ``s`` is the fragment colour, and the destination ``d`` is
+the stored colour. With ``blend_enable`` clear the result is ``s``. With it set,
+each channel ``c`` is ``min(255, m(s_c, F_c) + m(d_c, G_c))``, where ``F`` is
+the source factor, ``G`` the destination factor, and ``m(x, y)`` is ``x·y/255``
+rounded to the nearest integer (``floor((x·y + 127) / 255)``; there are no
+ties). Both factors take any code of the table.
+
+.. list-table:: Blend factors, for red, green and blue and for alpha
+   :header-rows: 1
+
+   * - code
+     - name
+     - colour channels
+     - alpha
+   * - 0
+     - zero
+     - 0
+     - 0
+   * - 1
+     - one
+     - 255
+     - 255
+   * - 2
+     - source colour
+     - ``s_c``
+     - ``s_a``
+   * - 3
+     - one minus source colour
+     - ``255 - s_c``
+     - ``255 - s_a``
+   * - 4
+     - destination colour
+     - ``d_c``
+     - ``d_a``
+   * - 5
+     - one minus destination colour
+     - ``255 - d_c``
+     - ``255 - d_a``
+   * - 6
+     - source alpha
+     - ``s_a``
+     - ``s_a``
+   * - 7
+     - one minus source alpha
+     - ``255 - s_a``
+     - ``255 - s_a``
+   * - 8
+     - destination alpha
+     - ``d_a``
+     - ``d_a``
+   * - 9
+     - one minus destination alpha
+     - ``255 - d_a``
+     - ``255 - d_a``
+   * - 10
+     - source alpha saturate
+     - ``min(s_a, 255 - d_a)``
+     - 255
+   * - 11 to 15
+     - reserved
+     - 0
+     - 0
+
+Ordering
+~~~~~~~~
+
+The result in the tile buffer is exactly that of processing triangles one
+after another in acceptance order, and the pixels of one triangle in any
+order. Overlapping triangles, repeated triangles and blended triangles over
+one another all follow this rule; a blended triangle may be accepted at a
+lower rate than an opaque one.
+
+
+Tile buffer and L2 layout
+-------------------------
+
+The bin holds a depth and stencil word (D24S8: depth in bits 23:0, stencil in
+bits 31:24) and a colour word (RGBA8: red in bits 7:0, green 15:8, blue 23:16,
+alpha 31:24) for each pixel. After reset the contents are unknown until a
+clear or a load.
+
+In the L2, pixel ``(x, y)`` of the colour surface lies at ``COLOR_BASE + y ·
+COLOR_PITCH + 4x``, and of the depth surface at ``DEPTH_BASE + y · DEPTH_PITCH
++ 4x``, both little-endian. The bases and pitches are multiples of 256 bytes,
+so every bin row is one aligned 256-byte block that never crosses a 4 KB
+boundary. On the data bus, byte lane ``4i`` to ``4i + 3`` of a beat holds
+pixel ``8b + i`` of the row, where ``b`` is the beat's number in its burst.
+
+
+AXI4 master (L2)
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 10 55
+
+   * - signals
+     - dir
+     - notes
+   * - ``l2_awvalid``, ``l2_awready``, ``l2_awaddr[39:0]``, ``l2_awlen[7:0]``
+     - out, in, out, out
+     - write address; ``l2_awlen`` is always 7
+   * - ``l2_wvalid``, ``l2_wready``, ``l2_wdata[255:0]``, ``l2_wlast``
+     - out, in, out, out
+     - write data
+   * - ``l2_bvalid``, ``l2_bready``, ``l2_bresp[1:0]``
+     - in, out, in
+     - write response
+   * - ``l2_arvalid``, ``l2_arready``, ``l2_araddr[39:0]``, ``l2_arlen[7:0]``
+     - out, in, out, out
+     - read address; ``l2_arlen`` is always 7
+   * - ``l2_rvalid``, ``l2_rready``, ``l2_rdata[255:0]``, ``l2_rresp[1:0]``, ``l2_rlast``
+     - in, out, in, in, in
+     - read data
+
+The master has no ID signals, so every transaction has ID 0 and responses
+return in order. Signals that are absent take their AXI4 defaults: every burst
+is incrementing and of the full bus width (32 bytes a beat), and every write
+strobe is high. Every burst moves
+one bin row of 8 beats. At most 8 read bursts and 8 write bursts are
+outstanding. Write data may run ahead of its address. A response other than
+OKAY (``00``) or EXOKAY (``01``) marks the command as failed (``STATUS.error``,
+interrupt cause ``error``), and the command still runs to its end. Read data
+of a failed burst is written into the tile buffer as received. The master holds
+``l2_bready`` and ``l2_rready`` high except in reset.
+
+
+AXI4-Lite slave (registers)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 45
+
+   * - signals
+     - dir
+     - notes
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``
+     - in, out, in
+     - write address
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``
+     - in, out, in
+     - write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``
+     - out, in, out
+     - write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[11:0]``
+     - in, out, in
+     - read address
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``
+     - out, in, out, out
+     - read data
+
+All ``cfg_*`` signals are on ``reg_clk``. The slave has no byte strobes and no
+protection signals, so every write writes a whole register. Address bits 1:0
+are ignored.
+
+
+Bin commands
+------------
+
+A command is written to ``COMMAND``. It clears, loads or resolves depth,
+colour or both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - effect
+   * - clear
+     - every pixel of each selected surface takes ``CLEAR_DEPTH`` or ``CLEAR_COLOR``; 64 cycles
+   * - load
+     - each selected surface is read from the L2 into the tile buffer, 48 row bursts each, depth first
+   * - resolve
+     - each selected surface is written from the tile buffer to the L2, 48 row bursts each, depth first
+
+A command takes effect at a triangle boundary, which is a cycle in which no
+beat of an unfinished triangle has been accepted. From then on ``prim_ready``
+stays low until the command ends. Every triangle accepted before the boundary
+is drawn before the command reads or writes the tile buffer, and every
+triangle accepted after the command is drawn after it ends. A command with no
+surface selected, or with an operation code of 0, ends at once and only sets
+``done``. A colour resolve sends its 384 write beats in 384 consecutive
+cycles when the L2 accepts every cycle.
+
+The command ends when its last write response or its last read beat has been
+received, or when its last clear write has been made. ``STATUS.busy`` falls,
+and the interrupt cause ``done`` (and ``error`` if a response failed) is set.
+
+
+Registers
+---------
+
+The slave has a 12-bit byte address and 32-bit data. It accepts one read and
+one write at a time, and the two proceed independently. An address that is not in
+the table answers SLVERR, and its writes change nothing. Writes to read-only
+registers answer OKAY and change nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 10 60
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x5241_0000 | NUM_TILES``
+   * - ``0x010``
+     - ``COLOR_BASE_LO``
+     - RW
+     - colour surface address bits 31:8; bits 7:0 read 0
+   * - ``0x014``
+     - ``COLOR_BASE_HI``
+     - RW
+     - colour surface address bits 39:32 in bits 7:0
+   * - ``0x018``
+     - ``DEPTH_BASE_LO``
+     - RW
+     - depth surface address bits 31:8; bits 7:0 read 0
+   * - ``0x01C``
+     - ``DEPTH_BASE_HI``
+     - RW
+     - depth surface address bits 39:32 in bits 7:0
+   * - ``0x020``
+     - ``COLOR_PITCH``
+     - RW
+     - colour row pitch in bytes, bits 23:8; other bits read 0
+   * - ``0x024``
+     - ``DEPTH_PITCH``
+     - RW
+     - depth row pitch in bytes, bits 23:8; other bits read 0
+   * - ``0x028``
+     - ``CLEAR_COLOR``
+     - RW
+     - RGBA8 clear value
+   * - ``0x02C``
+     - ``CLEAR_DEPTH``
+     - RW
+     - D24S8 clear value
+   * - ``0x030``
+     - ``COMMAND``
+     - RW
+     - bits 1:0 operation (1 clear, 2 load, 3 resolve), bit 4 depth, bit 5 colour; a write starts a command
+   * - ``0x034``
+     - ``STATUS``
+     - RO
+     - bit 0 ``busy``, bit 1 ``error`` (the last command had a failed response), bit 2 ``aborted`` (the last command was ended by a core reset)
+   * - ``0x038``
+     - ``IRQ_ENABLE``
+     - RW
+     - bit 0 ``done``, bit 1 ``error``, bit 2 ``aborted``
+   * - ``0x03C``
+     - ``IRQ_STATUS``
+     - W1C
+     - the same causes; writing 1 clears a bit
+   * - ``0x040``
+     - ``PERF_CLEAR``
+     - WO
+     - writing bit 0 as 1 clears every counter below; reads 0
+   * - ``0x044``
+     - ``TRIANGLES``
+     - RO
+     - triangles accepted complete
+   * - ``0x048``
+     - ``DROP_COUNT``
+     - RO
+     - triangles dropped by framing or abort
+   * - ``0x04C``
+     - ``FRAGMENTS``
+     - RO
+     - covered pixels that passed the stencil and depth tests
+   * - ``0x050``
+     - ``QUADS``
+     - RO
+     - quads with at least one covered pixel
+   * - ``0x054``
+     - ``WRITE_SPAN``
+     - RO
+     - cycles from the first cycle with a fragment written to the last, inclusive
+   * - ``0x058``
+     - ``BUSY_CYCLES``
+     - RO
+     - cycles in which a tile holds work or a command runs
+   * - ``0x05C``
+     - ``STALL_CYCLES``
+     - RO
+     - cycles with ``prim_valid`` high and ``prim_ready`` low
+   * - ``0x060``
+     - ``RESOLVE_CYCLES``
+     - RO
+     - cycles from the first to the last write beat of the latest resolve, inclusive
+
+Every register resets to 0 except ``ID``. The counters are 32 bits and wrap.
+They count core cycles, live in the core domain, and reset with the core
+reset. A value read is the counter's value at a core edge that coincides with
+a register clock edge during the read, so a counter read while it is counting
+is accurate to a few cycles.
+
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+
+Command handshake
+~~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` is accepted with OKAY when ``STATUS.busy`` is 0 and the
+core is out of reset. ``STATUS.busy`` rises with the write response and
+``STATUS.error`` and ``STATUS.aborted`` clear. A write to ``COMMAND`` while
+``busy`` is 1, or while the core is in reset, answers SLVERR and changes
+nothing. ``busy`` stays 1 until the command's own end, even across a register
+reset.
+
+Meeting requests
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - two quads of one pixel in flight
+     - processed in triangle order; see Ordering
+   * - a command written while triangles stream
+     - takes effect at the next triangle boundary; see Bin commands
+   * - a command written while one runs
+     - SLVERR, no effect
+   * - a read and a write of one register accepted in the same cycle
+     - the order is free; the read returns the old or the new value
+   * - an ``IRQ_STATUS`` write of 1 in the cycle in which its cause is set
+     - the cause stays set
+   * - ``PERF_CLEAR`` in a cycle in which a counter counts
+     - the counter is cleared, and that event is lost
+   * - reading and writing one word of a tile SRAM in one cycle
+     - never happens between drawing and a command; inside drawing, forwarding gives the newer value
+
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
+   * - ``reg_rst_n`` alone
+     - the registers return to their reset values, ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took at its start; ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
+   * - both
+     - as each alone
+
+After either reset ends, its port accepts a transfer in the first cycle.

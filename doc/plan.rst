@@ -1,0 +1,244 @@
+Raster partition plan
+=====================
+
+The raster partition is the GPU's raster and pixel back end for one 64x48-pixel
+screen bin. It takes set-up triangles from the shader array, scans them into
+2x2 quads, interpolates depth and colour, runs the depth and stencil tests and
+blending, and keeps the bin in 48 on-chip SRAMs, which it clears, loads from
+and resolves to the L2. The chip carries four partitions. Each writes 48
+fragments a cycle at 1.0 GHz, which gives the chip's fill rate of 192 Gpixel/s.
+
+The partition is built on ASAP7 as twelve copies of one hardened raster tile
+(``raster_tile``) and a top level (``raster_partition``) that holds the SRAMs,
+the primitive input, the bin engine and the register block. What is seen at the
+ports and registers is specified in the interface specification. This document
+gives the structure, the clocking, the floorplan and the budgets, and derives the
+main sizes and margins.
+
+
+Data flow
+---------
+
+A triangle arrives as three 256-bit beats at the west edge. The primitive input
+registers each beat and sends it down a chain of tiles, one cycle per tile,
+from tile 0 at the west end to tile 11 at the east end. Every tile keeps the
+triangles that it may draw and passes every beat on.
+
+Tile ``t`` owns the quads whose x index modulo 4 is ``t mod 4`` and whose y index
+modulo 3 is ``t div 4``, so it owns 64 of the bin's 768 quads and neighbouring
+quads belong to different tiles. A tile's quads form an 8x8 lattice with a step
+of 8 pixels in x and 6 in y. Its local quad address is ``(qy div 3) · 8 + (qx
+div 4)``, which fills a 64-word SRAM exactly. With 16 tiles a tile would own 48
+quads, and no other count from 10 to 16 divides the bin evenly within 64 words.
+
+Each tile writes one quad a cycle into four SRAMs at the top: depth and stencil
+for the upper and the lower pixel pair of each quad, and colour for the same
+pairs. A word holds two 32-bit pixels.
+
+The bin engine at the middle of the north edge moves the bin between the SRAMs
+and the L2, one 256-bit beat (eight pixels of one row) a cycle. Such a beat maps
+onto four neighbouring tiles, which sit next to one another in the row.
+
+
+Raster tile
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - work
+   * - ``chain_stage``
+     - two beat registers and a registered ready; a beat leaves when the east neighbour and the own queue have taken it
+   * - ``triangle_queue``
+     - assembles beats by ``prim_last`` framing and holds two triangles
+   * - ``quad_scan``
+     - derives the triangle's lattice constants while the previous triangle scans; tests a whole lattice row of eight quads a cycle at each edge's best corner (24 adds) and issues only the quads that no edge rejects, one a cycle; exact coverage with the top-left rule
+   * - ``plane_interp``
+     - 24-bit depth and four RGBA8 channels at the four pixels
+   * - ``order_scoreboard``
+     - counts quads in flight for each hash bucket of the quad address; holds a blended quad until its bucket is empty
+   * - ``buffer_port``
+     - read address and read data registers, write register and write history
+   * - ``depth_stencil_test``
+     - stencil test and operations, eight depth functions, forwarding
+   * - ``blend_unit``
+     - source and destination factors, products ``x·y/255`` rounded to nearest, clamped sums, byte enables
+
+Tile buffer round trip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read address leaves the tile from a register at edge 0. The SRAM captures
+it at edge 1, and the read data is registered at the tile's input at edge 2.
+The test stage registers its result at edge 3, the two blend stages at edges 4
+and 5, and the write register at edge 6. The SRAM captures the write at edge 7,
+seven cycles after the address left the tile, against the bound of eight.
+Neither the SRAM access nor the wires across the tile edge can be pipelined
+further, so the read and write paths across the edge each close in one cycle.
+
+Ordering and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Quads of one tile keep primitive order through the pipeline. An older quad is
+in flight for a younger one until its write is captured at an edge before the
+younger quad's read edge. With the stages above that window covers the six
+quads ahead, which during the younger quad's test cycle sit in the test, blend,
+and write registers (four quads) and in two write-history registers (two
+quads). The SRAM model returns the old word when a read and a write of one word
+meet at one edge, and the design does not rely on this.
+
+A quad whose colour does not depend on the destination takes depth and stencil
+from the youngest older quad in flight with the same address, newest first, and
+otherwise from the SRAM. The source one quad ahead is the tile's one-cycle loop
+(a 24-bit compare, the stencil combine and the forward select between two
+registers of the test stage); the deeper sources are selected a cycle earlier
+into a register. A quad with blending on reads the destination colour, so the
+scoreboard holds it until every older quad in its hash bucket has been written.
+A quad counts as written when the SRAM captures its write slot, with or without
+enabled bytes, so a quad that fails its tests still empties its bucket.
+
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - work
+   * - ``reset_pipe``
+     - registers each reset at the boundary and pipelines it to its loads
+   * - ``prim_input``
+     - port registers, framing, triangle and drop counts, holds the input at a triangle boundary for a command
+   * - ``tile_ram``
+     - wrapper of one ``fakeregfile_64x64``, expands byte enables to the bit mask
+   * - ``buffer_select``
+     - selects the tile or the bin engine in front of a tile's four SRAMs
+   * - ``bin_engine``
+     - command control, clear, load and resolve, AXI4 master
+   * - ``reg_block``
+     - AXI4-Lite slave on ``reg_clk``, command handshake, interrupt
+   * - ``perf_counters``
+     - core-domain counters read by the register block
+   * - ``clock_gate``
+     - wrapper of the kit's integrated clock gate, with its test enable on ``scan_en``
+
+The buffer select is a register that changes only while the tiles are idle and
+no command runs, so it adds a gate to the round trip and needs no timing
+exception.
+
+A bin command takes effect only at a triangle boundary. The primitive input
+then holds ``prim_ready`` low, and the command waits for the chain to drain and
+every tile to go idle before it takes the tile buffer. Clear writes all SRAMs
+at once, one word a cycle, in 64 cycles. Load and resolve move the bin row by
+row as 48 bursts of eight 32-byte beats. A colour resolve is 64 x 48 x 4 bytes,
+or 384 beats, and takes 384 cycles of write data when the L2 accepts every
+cycle. The bin engine's 256-bit path runs east and west from its port logic at
+the middle of the north edge, with a register stage about every 200 um and the
+same latency to every tile group, and reaches each SRAM through its select.
+
+
+Clocks and resets
+-----------------
+
+Both clocks come from the chip's clock controller, which divides the 500 MHz
+register clock ``reg_clk`` from the 1.0 GHz core clock ``clk`` and delivers the
+two with aligned rising edges. Both are defined on their ports with aligned
+waveforms and are timed together, so the crossings between them are ordinary
+synchronous paths. The two ports are about 500 um apart on the chip, so the
+arrival difference between them is an integration requirement (see the
+integration notes), and the constraints add it to the uncertainty between the
+two clocks.
+
+Core events never cross as single-cycle pulses, because the register clock sees
+only every second core edge. Counters and status live in the core domain and
+are read as stable values.
+
+Each reset is synchronous to its own clock, is registered at the boundary, and
+fans out through a pipelined tree. The ports see a reset one cycle late, and
+no port accepts a transfer while the logic behind it is in reset.
+
+
+Test
+----
+
+Every register is a scan flop. ASAP7's scan flops have no asynchronous reset
+and an inverting output, so resets stay synchronous and a chain flush allows
+for the inversion. Each tile has 16 chains that enter on its west edge and
+leave on its east edge at the same offsets, with a lockup latch on each chain
+output. At the top the tile chains are joined through the row into 16 chains,
+and the top's own registers form chains of their own, three on ``clk`` and one
+on ``reg_clk``. In the ``shift`` mode both clocks run at 100 MHz and
+``scan_en`` is 1.
+
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - region
+     - contents
+   * - south
+     - 12 tiles in one row, tile 0 at the west, channels of at most 10 um
+   * - north strip
+     - 12 groups of four SRAMs, each above its own tile, upright, in pairs mirrored so that each pair's pins face a shared channel
+   * - between the SRAMs and the tiles
+     - the bin engine's data stages and the SRAM selects
+   * - north edge, middle
+     - ``l2_`` pins, ``clk`` and the bin engine's port logic
+   * - west end
+     - the primitive input and the register block, with the ``prim_`` and ``cfg_`` pins
+
+The tile's chain pins (``chain_`` and ``scan_``) sit on its west and east edges
+at identical offsets on one layer, so that each channel carries straight wires
+with no buffer. Its buffer interface (``buf_``), status outputs, clock pin and
+``tile_id`` input are on its north edge below its SRAMs. Tiles route on M1 to
+M5 and carry their supply pins on M5 straps. The top routes signals on M1 to M7
+and uses M8 and M9 for power only. The SRAMs block M1 to M4 and bring power on
+M4.
+
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - figure
+   * - fill rate
+     - 12 tiles x 4 fragments = 48 fragments a cycle, of which at least 46 sustained
+   * - tile buffer
+     - 64 x 48 pixels x 8 bytes = 24 KB = 48 SRAMs of 64 words of 64 bits
+   * - colour resolve
+     - 64 x 48 x 4 / 32 = 384 beats, at most 384 cycles of write data
+   * - clear
+     - 64 cycles, every SRAM at once
+   * - round trip
+     - 7 cycles from read address to write capture, of 8 allowed
+   * - forwarding window
+     - 6 older quads
+   * - setup
+     - SS, 0.63 V, 100 C, 30 ps uncertainty, 5% derate
+   * - hold
+     - SS and FF, 8 ps uncertainty
+   * - port budgets
+     - ``prim_`` 450 ps, ``l2_`` 400 ps, ``cfg_`` 1.0 ns of 2 ns, counted from the mean clock arrival
+   * - port drive and load
+     - ``BUFx2_ASAP7_75t_R`` and 5 fF on every port, in both modes
+   * - SLVT
+     - at most 35% of cells
+   * - hold buffers
+     - under 8% of tile cell area
+   * - clock skew
+     - 100 ps across all tiles in flat timing
+   * - static IR drop
+     - 3% per rail, shared as 0.75% in the tile and 2.25% at the top, with 1.2 mW for each SRAM
+   * - scan chains
+     - at most about 5,000 flops a chain
