@@ -83,10 +83,12 @@ Ordering and forwarding
 Quads of one tile keep primitive order through the pipeline. An older quad is
 in flight for a younger one until its write is captured at an edge before the
 younger quad's read edge. With the stages above that window covers the six
-quads ahead, which during the younger quad's test cycle sit in the test, blend,
-and write registers (four quads) and in two write-history registers (two
-quads). The SRAM model returns the old word when a read and a write of one word
-meet at one edge, and the design does not rely on this.
+quads ahead. The deeper five are selected in the cycle before the younger
+quad's test, when they sit in the test, blend and write registers and in one
+write-history register that holds the quad whose write was captured at the
+younger quad's own read edge. The SRAM model returns the old word when a read
+and a write of one word meet at one edge, and the design does not rely on
+this.
 
 A quad whose colour does not depend on the destination takes depth and stencil
 from the youngest older quad in flight with the same address, newest first, and
@@ -157,8 +159,11 @@ only every second core edge. Counters and status live in the core domain and
 are read as stable values.
 
 Each reset is synchronous to its own clock, is registered at the boundary, and
-fans out through a pipelined tree. The ports see a reset one cycle late, and
-no port accepts a transfer while the logic behind it is in reset.
+fans out through a pipelined tree to the tiles, the bin engine and the register
+block. The handshake registers of each port also take the reset pin itself,
+so that no port accepts a transfer from the first edge at which its reset is
+sampled. The primitive input comes out of reset before the tiles and buffers
+up to two beats until tile 0 is ready.
 
 
 Test
@@ -223,7 +228,7 @@ Budgets
    * - round trip
      - 7 cycles from read address to write capture, of 8 allowed
    * - forwarding window
-     - 6 older quads
+     - 6 older quads, one of them in a write-history register
    * - setup
      - SS, 0.63 V, 100 C, 30 ps uncertainty, 5% derate
    * - hold
