@@ -592,8 +592,8 @@ Command handshake
 A write to ``COMMAND`` is accepted with OKAY when ``STATUS.busy`` is 0 and the
 core is out of reset. ``STATUS.busy`` rises with the write response and
 ``STATUS.error`` and ``STATUS.aborted`` clear. A write to ``COMMAND`` while
-``busy`` is 1, or while the core is in reset, answers SLVERR and changes
-nothing. ``busy`` stays 1 until the command's own end, even across a register
+``busy`` is 1, while the core is in reset, or in the first 8 register clock
+cycles after ``rst_n`` rises, answers SLVERR and changes nothing. ``busy`` stays 1 until the command's own end, even across a register
 reset.
 
 Meeting requests
@@ -637,4 +637,7 @@ Resets
    * - both
      - as each alone
 
-After either reset ends, its port accepts a transfer in the first cycle.
+A port's ready and valid outputs are low from the first rising edge at which
+its reset is sampled low. After the reset ends, each port may accept a
+transfer in the first cycle, and a transfer that it accepts is processed
+normally. Hold each reset for at least eight cycles of its clock.
