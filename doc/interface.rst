@@ -578,7 +578,8 @@ registers answer OKAY and change nothing.
      - RO
      - cycles from the first to the last write beat of the latest resolve, inclusive
 
-Every register resets to 0 except ``ID``. The counters are 32 bits and wrap.
+The register reset sets every register to 0 except ``ID``, ``STATUS.busy``
+and the counters. The counters are 32 bits and wrap.
 They count core cycles, live in the core domain, and reset with the core
 reset. A value read is the counter's value at a core edge that coincides with
 a register clock edge during the read, so a counter read while it is counting
@@ -633,7 +634,7 @@ Resets
    * - ``rst_n`` alone
      - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
    * - ``reg_rst_n`` alone
-     - the registers return to their reset values, ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took at its start; ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
+     - the registers return to their reset values, ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
    * - both
      - as each alone
 

@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, from the requirements and the
+plan alone. Each review worked concrete cases through the plan and reported
+only faults that it could show with a failing case. The table keeps each
+case, its severity, the fix that the plan and the specification now carry, and
+the bench run, model check or sign-off run that covers it. Bench runs are named
+by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A scan that walks every own quad of the bounding box spends half its cycles on empty quads. Two triangles that split the bin on its diagonal took 128 cycles a tile for 256 pixels, 24 fragments a cycle against 48.
+     - high
+     - Row look-ahead: each edge is tested at the best corner of all eight quads of a lattice row at once, and only quads that no edge rejects are issued.
+     - ``diagonal`` (prints ``diagonal_fragments_per_cycle``)
+   * - 2
+     - Forwarding from the test, blend and write registers alone: a quad five or six cycles behind an older one at the same address read the SRAM before the older write landed, so LESS passed against a stale depth and a stencil increment was lost.
+     - high
+     - Forwarding covers every older quad not yet written before the younger quad's read edge. The five deeper sources, one of them a write-history register, are selected a cycle before the test. The design does not rely on the SRAM's read-during-write behaviour.
+     - ``make model`` (ordering model, distances 1 to 7); ``hazard`` (distances 1 to 8, LESS and INCR)
+   * - 3
+     - The scoreboard counted writes in flight, but a quad that fails its depth test wrote nothing, so its bucket never emptied and the next blended quad of that bucket waited for ever.
+     - high
+     - A quad is written when the SRAM captures its write slot, with or without enabled bytes; the count runs from the order stage to that capture.
+     - ``make model`` (deadlock check); ``hazard`` (a blended quad behind a failing quad of the same hash)
+   * - 4
+     - A command that took effect between two beats of a triangle lowered ``prim_ready``, so the last beat never came, the triangle's slot never freed, and the command waited for ever.
+     - high
+     - A command takes effect only at a triangle boundary.
+     - ``make model`` (hand-over model); ``streamcmd`` (commands at every beat phase)
+   * - 5
+     - Credits returned through the 12-tile chain formed a loop of about 31 cycles, so a queue of two let two triangles through in 31 cycles, a fifth of the port's rate.
+     - high
+     - An elastic chain with a registered ready and a second beat register in each tile.
+     - ``throughput`` (accepted triangles a cycle against one every three)
+   * - 6
+     - Counters on the register clock sampled core events on every second core edge only, so fragment and resolve counts read half.
+     - high
+     - Counters and status live in the core domain and are read as stable values; no event crosses as a single core-cycle pulse.
+     - ``workload`` (every counter against the bench's own count)
+   * - 7
+     - A toggle carried commands across. A core reset alone replayed the last command, a register reset alone started the default command, and two commands written during a run cancelled each other.
+     - high
+     - A request level set by the register write and cleared by the core's acknowledge, busy set at the write, SLVERR for a command written while busy, and both sides cleared by either reset.
+     - ``make model`` (hand-over model); ``core_reset``, ``reg_reset`` (command pending and running, writes while busy)
+   * - 8
+     - Tiles counted beats from reset, so after either side reset in the middle of a triangle every later triangle was assembled from parts of two.
+     - high
+     - ``prim_last`` marks the third beat and restarts assembly; a short or long triangle is dropped and counted.
+     - ``framing``, ``core_reset``
+   * - 9
+     - With one feed point a bump, 50 um apart on thin M9, the top alone dropped 2.5 to 2.9% at 1.5 W/mm2, above its share, and more than 3% with the tile's own drop.
+     - high
+     - Feed points where each 16 um pad meets the M9 straps beneath it, and the limit shared as 0.75% in the tile and 2.25% at the top.
+     - sign-off ``ir`` at both levels (not run yet)
+
+Two budgets were found tight but not shown to fail, and are watched from the
+first placement: hold buffers at about 6 to 7.5% of tile cell area against 8%,
+and flat clock skew at about 80 of 100 ps.
+
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 10
+     - The ``clk`` and ``reg_clk`` ports are reached through separate chip branches about 500 um apart. With 300 ps of unshared delay on each and 5% variation their edges can differ by 30 ps, so a crossing closed at zero hold slack fails in silicon while every sign-off run is clean.
+     - high
+     - The integration notes bound the arrival difference at the two ports to 20 ps, and the constraints add 20 ps to the setup and hold uncertainty between the two clocks in both directions.
+     - sign-off ``slack`` at both corners (not run yet)
+   * - 11
+     - A sender reset alone after the first beat of a triangle leaves the primitive input inside an unfinished triangle. A bin command then never finds a triangle boundary, and the next triangle is assembled from parts of two.
+     - high
+     - A ``prim_abort`` transfer, which a reset sender must send, discards the unfinished triangle in order through the chain and counts it as dropped.
+     - ``framing`` (sender reset, abort, then a clear)
+   * - 12
+     - The plan did not say where the edge constants apply. With constants at the bin's corner and a half-pixel shift inside, a right edge A = -2561, B = 0, C = 1281 and its neighbour A = 2561, C = -1281 both miss the pixel on their shared edge.
+     - medium
+     - Every plane constant applies at the centre of pixel (0, 0), so each evaluation is an exact sum of whole-pixel steps.
+     - ``functions`` (the shared-edge case)
+   * - 13
+     - A register reset alone during a resolve cleared busy while the engine ran on, so software could read a half-written surface, start a clear that should have been refused, and see the old command's completion stand for the new one.
+     - high
+     - An engine-active level in the core domain that a register reset does not clear; busy reads 1 and commands are refused until the command's own end.
+     - ``reg_reset``
+   * - 14
+     - Bases and pitches had no alignment rule, so with a 4,000-byte pitch a row burst crossed a 4 KB boundary, which AXI4 forbids.
+     - high
+     - Bases and pitches are multiples of 256 bytes; their low eight register bits read 0 and ignore writes.
+     - ``bin`` (low bits read 0; bursts checked against 4 KB boundaries by the L2 model)

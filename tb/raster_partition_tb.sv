@@ -1,0 +1,2315 @@
+// Raster partition top-level testbench
+`timescale 1ns/1ps
+module raster_partition_tb;
+  import bench_pkg::*;
+  import raster_model_pkg::*;
+  import l2_memory_pkg::*;
+  import cfg_master_pkg::*;
+
+  // Register map
+  localparam logic [11:0] REG_ID             = 12'h000;
+  localparam logic [11:0] REG_COLOR_BASE_LO  = 12'h010;
+  localparam logic [11:0] REG_COLOR_BASE_HI  = 12'h014;
+  localparam logic [11:0] REG_DEPTH_BASE_LO  = 12'h018;
+  localparam logic [11:0] REG_DEPTH_BASE_HI  = 12'h01C;
+  localparam logic [11:0] REG_COLOR_PITCH    = 12'h020;
+  localparam logic [11:0] REG_DEPTH_PITCH    = 12'h024;
+  localparam logic [11:0] REG_CLEAR_COLOR    = 12'h028;
+  localparam logic [11:0] REG_CLEAR_DEPTH    = 12'h02C;
+  localparam logic [11:0] REG_COMMAND        = 12'h030;
+  localparam logic [11:0] REG_STATUS         = 12'h034;
+  localparam logic [11:0] REG_IRQ_ENABLE     = 12'h038;
+  localparam logic [11:0] REG_IRQ_STATUS     = 12'h03C;
+  localparam logic [11:0] REG_PERF_CLEAR     = 12'h040;
+  localparam logic [11:0] REG_TRIANGLES      = 12'h044;
+  localparam logic [11:0] REG_DROP_COUNT     = 12'h048;
+  localparam logic [11:0] REG_FRAGMENTS      = 12'h04C;
+  localparam logic [11:0] REG_QUADS          = 12'h050;
+  localparam logic [11:0] REG_WRITE_SPAN     = 12'h054;
+  localparam logic [11:0] REG_BUSY_CYCLES    = 12'h058;
+  localparam logic [11:0] REG_STALL_CYCLES   = 12'h05C;
+  localparam logic [11:0] REG_RESOLVE_CYCLES = 12'h060;
+
+  localparam int OP_CLEAR = 1;
+  localparam int OP_LOAD = 2;
+  localparam int OP_RESOLVE = 3;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // Core cycles that the bench waits for a port to take a transfer after a reset, and during which
+  // COMMAND still answers SLVERR after a core reset (eight register cycles and some margin)
+  localparam int READY_RISE_LIMIT = 32;
+  localparam int COMMAND_GUARD_CYCLES = 20;
+
+  raster_bench_if bus ();
+
+  raster_partition dut (
+    .clk         (bus.clk),
+    .reg_clk     (bus.reg_clk),
+    .rst_n       (bus.rst_n),
+    .reg_rst_n   (bus.reg_rst_n),
+    .prim_valid  (bus.prim_valid),
+    .prim_ready  (bus.prim_ready),
+    .prim_data   (bus.prim_data),
+    .prim_last   (bus.prim_last),
+    .prim_abort  (bus.prim_abort),
+    .l2_awvalid  (bus.l2_awvalid),
+    .l2_awready  (bus.l2_awready),
+    .l2_awaddr   (bus.l2_awaddr),
+    .l2_awlen    (bus.l2_awlen),
+    .l2_wvalid   (bus.l2_wvalid),
+    .l2_wready   (bus.l2_wready),
+    .l2_wdata    (bus.l2_wdata),
+    .l2_wlast    (bus.l2_wlast),
+    .l2_bvalid   (bus.l2_bvalid),
+    .l2_bready   (bus.l2_bready),
+    .l2_bresp    (bus.l2_bresp),
+    .l2_arvalid  (bus.l2_arvalid),
+    .l2_arready  (bus.l2_arready),
+    .l2_araddr   (bus.l2_araddr),
+    .l2_arlen    (bus.l2_arlen),
+    .l2_rvalid   (bus.l2_rvalid),
+    .l2_rready   (bus.l2_rready),
+    .l2_rdata    (bus.l2_rdata),
+    .l2_rresp    (bus.l2_rresp),
+    .l2_rlast    (bus.l2_rlast),
+    .cfg_awvalid (bus.cfg_awvalid),
+    .cfg_awready (bus.cfg_awready),
+    .cfg_awaddr  (bus.cfg_awaddr),
+    .cfg_wvalid  (bus.cfg_wvalid),
+    .cfg_wready  (bus.cfg_wready),
+    .cfg_wdata   (bus.cfg_wdata),
+    .cfg_bvalid  (bus.cfg_bvalid),
+    .cfg_bready  (bus.cfg_bready),
+    .cfg_bresp   (bus.cfg_bresp),
+    .cfg_arvalid (bus.cfg_arvalid),
+    .cfg_arready (bus.cfg_arready),
+    .cfg_araddr  (bus.cfg_araddr),
+    .cfg_rvalid  (bus.cfg_rvalid),
+    .cfg_rready  (bus.cfg_rready),
+    .cfg_rdata   (bus.cfg_rdata),
+    .cfg_rresp   (bus.cfg_rresp),
+    .cfg_irq     (bus.cfg_irq),
+    .scan_en     (bus.scan_en),
+    .scan_in     (bus.scan_in),
+    .scan_out    (bus.scan_out)
+  );
+
+  // Generate both clocks from one process so that their rising edges coincide
+  real period_ns = 1.0;
+
+  initial begin
+    real half;
+    bus.cycle = 0;
+    bus.clk = 0;
+    bus.reg_clk = 0;
+    bus.rst_n = 0;
+    bus.reg_rst_n = 0;
+    bus.prim_valid = 0;
+    bus.prim_data = '0;
+    bus.prim_last = 0;
+    bus.prim_abort = 0;
+    bus.scan_en = 0;
+    bus.scan_in = '0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
+    half = period_ns / 2.0;
+    forever begin
+      #(half);
+      bus.cycle = bus.cycle + 1;
+      bus.clk = 1;
+      bus.reg_clk = !bus.reg_clk;
+      #(half);
+      bus.clk = 0;
+    end
+  end
+
+  class raster_bench;
+    virtual raster_bench_if vif;
+    l2_memory l2;
+    cfg_master cfg;
+
+    raster_model model;
+    string test_name = "workload";
+    int num_tiles = 12;
+    longint watchdog_cycles = 40000;
+
+    // Port bookkeeping
+    int           beats_in_triangle = 0;
+    logic [255:0] assembly [3];
+    int           accepted_count = 0;
+    int           settled_count = 0;
+    triangle_t    accepted_log [$];
+    longint       first_beat_cycle = -1;
+    longint       last_beat_cycle = -1;
+    int           core_reset_cycles = 0;
+    int           core_run_cycles = 0;
+    int           command_write_phase = 0;
+
+    // Counter shadows since PERF_CLEAR or the core reset
+    longint shadow_triangles = 0;
+    longint shadow_drops = 0;
+    longint shadow_stalls = 0;
+    longint shadow_resolve_cycles = 0;
+    longint fragments_base = 0;
+    longint quads_base = 0;
+    longint window_start_cycle = 0;
+
+    // Register shadows
+    longint      color_base = 0;
+    longint      color_pitch = 0;
+    longint      depth_base = 0;
+    longint      depth_pitch = 0;
+    logic [31:0] clear_color_value = 0;
+    logic [31:0] clear_depth_value = 0;
+
+    // Command tracker
+    typedef enum int {COMMAND_IDLE, COMMAND_WAITING, COMMAND_RUNNING} command_state_e;
+    command_state_e command_state = COMMAND_IDLE;
+    int          command_op = 0;
+    bit          command_depth = 0;
+    bit          command_color = 0;
+    longint      command_depth_base = 0;
+    longint      command_depth_pitch = 0;
+    longint      command_color_base = 0;
+    longint      command_color_pitch = 0;
+    logic [31:0] command_clear_depth = 0;
+    logic [31:0] command_clear_color = 0;
+    int          command_expected = 0;
+    int          command_bursts = 0;
+    int          command_responses = 0;
+    int          command_w_beats = 0;
+    int          command_errors = 0;
+    bit          command_color_seen = 0;
+    bit          command_rows [2][BIN_HEIGHT];
+    longint      command_first_w = -1;
+    longint      command_last_w = -1;
+    int          commands_started = 0;
+    int          commands_ended = 0;
+    int          ready_low_run = 0;
+
+    // Sender control for streaming runs
+    bit          stream_enable = 0;
+    bit          stream_running = 0;
+    int          stream_pause_beats = 0;
+    int          stream_pause_cycles = 0;
+
+    // Print a progress line
+    string last_note = "";
+
+    function void note(string text);
+      $display("cycle %0d: %s", vif.cycle, text);
+      last_note = text;
+    endfunction
+
+    // Find the bin row that a burst address belongs to
+    function int burst_row(longint address, longint base, longint pitch);
+      for (int y = 0; y < bin_rows; y++)
+        if (row_address(base, pitch, y, 0) == address)
+          return y;
+      return -1;
+    endfunction
+
+    // Start a command in the model at the point where the partition took it
+    function void start_command();
+      command_state = COMMAND_RUNNING;
+      commands_started++;
+      check(beats_in_triangle == 0, "cmd.starts_at_triangle_boundary",
+            $sformatf("command started with %0d beats of a triangle accepted", beats_in_triangle));
+      settled_count = accepted_count;
+      case (command_op)
+        OP_CLEAR:
+          model.clear(command_depth, command_color, command_clear_depth, command_clear_color);
+        OP_LOAD:
+          model.load(command_depth, command_color, command_depth_base, command_depth_pitch,
+                     command_color_base, command_color_pitch);
+        default:
+          model.resolve(command_depth, command_color, command_depth_base, command_depth_pitch,
+                        command_color_base, command_color_pitch);
+      endcase
+    endfunction
+
+    function void end_command();
+      command_state = COMMAND_IDLE;
+      commands_ended++;
+      if (command_op != OP_CLEAR)
+        check(command_bursts == command_expected, "l2.every_row_once",
+              $sformatf("%0d bursts, expected %0d", command_bursts, command_expected));
+      if (command_op == OP_RESOLVE) begin
+        check(command_w_beats == 8 * command_expected, "l2.eight_beats_per_row",
+              $sformatf("%0d write beats for %0d rows", command_w_beats, command_expected));
+        shadow_resolve_cycles = command_last_w - command_first_w + 1;
+      end
+    endfunction
+
+    // Check one burst address against the command's surfaces
+    function void note_burst(longint address, bit is_write);
+      int depth_row;
+      int color_row;
+      check(is_write == (command_op == OP_RESOLVE) && command_op != OP_CLEAR, "l2.burst_matches_command",
+            $sformatf("%s burst at %h during command %0d", is_write ? string'("write") : string'("read"), address,
+                      command_op));
+      depth_row = command_depth ? burst_row(address, command_depth_base, command_depth_pitch) : -1;
+      color_row = command_color ? burst_row(address, command_color_base, command_color_pitch) : -1;
+      check(depth_row >= 0 || color_row >= 0, "l2.burst_address_in_surface", $sformatf("burst address %h", address));
+      if (depth_row >= 0) begin
+        check(!command_color_seen, "l2.depth_before_color", $sformatf("depth row %0d after a colour row", depth_row));
+        check(!command_rows[0][depth_row], "l2.every_row_once", $sformatf("depth row %0d twice", depth_row));
+        command_rows[0][depth_row] = 1;
+      end else if (color_row >= 0) begin
+        command_color_seen = 1;
+        check(!command_rows[1][color_row], "l2.every_row_once", $sformatf("colour row %0d twice", color_row));
+        command_rows[1][color_row] = 1;
+      end
+      command_bursts++;
+    endfunction
+
+    // Account for a triangle that the port accepted complete
+    function void accept_triangle(triangle_t t);
+      accepted_log.push_back(t);
+      model.draw(t, accepted_count);
+      accepted_count++;
+      shadow_triangles++;
+    endfunction
+
+    // Forget everything that a core reset may have cut short
+    function void core_reset_started();
+      for (int i = settled_count; i < accepted_count; i++)
+        model.forget_triangle(accepted_log[i]);
+      settled_count = accepted_count;
+      if (command_state == COMMAND_RUNNING || (command_state == COMMAND_WAITING && command_op == OP_CLEAR &&
+                                               ready_low_run > 0)) begin
+        if (command_op == OP_RESOLVE)
+          model.forget_rows(command_depth, command_color, command_depth_base, command_depth_pitch,
+                            command_color_base, command_color_pitch);
+        else
+          model.forget_surfaces(command_depth, command_color);
+      end
+      command_state = COMMAND_IDLE;
+    endfunction
+
+    // Account for one core edge
+    function void observe_edge();
+      bit transfer;
+      bit aw_fire;
+      bit w_fire;
+      bit ar_fire;
+      bit b_fire;
+      bit r_fire;
+      transfer = vif.prim_valid && vif.prim_ready;
+      aw_fire = vif.l2_awvalid && vif.l2_awready;
+      w_fire = vif.l2_wvalid && vif.l2_wready;
+      ar_fire = vif.l2_arvalid && vif.l2_arready;
+      b_fire = vif.l2_bvalid && vif.l2_bready;
+      r_fire = vif.l2_rvalid && vif.l2_rready;
+
+      if (!vif.rst_n) begin
+        core_reset_cycles++;
+        core_run_cycles = 0;
+        if (core_reset_cycles == 1)
+          core_reset_started();
+        if (core_reset_cycles > 1)
+          check(!vif.prim_ready, "reset.prim_ready_low_in_reset",
+                "prim_ready high after the first edge of a core reset");
+
+        // A transfer taken while the reset reaches the input is lost
+        if (transfer && !vif.prim_abort) begin
+          if (beats_in_triangle < 3)
+            assembly[beats_in_triangle] = vif.prim_data;
+          beats_in_triangle++;
+          if (vif.prim_last && beats_in_triangle == 3)
+            model.forget_triangle(triangle_t'({assembly[2], assembly[1], assembly[0]}));
+        end
+        beats_in_triangle = 0;
+        shadow_triangles = 0;
+        shadow_drops = 0;
+        shadow_stalls = 0;
+        shadow_resolve_cycles = 0;
+        fragments_base = model.fragments;
+        quads_base = model.quads;
+        model.counts_exact = 1;
+        window_start_cycle = vif.cycle;
+        ready_low_run = 0;
+      end else begin
+        core_reset_cycles = 0;
+        core_run_cycles++;
+        if (vif.reg_clk && vif.cfg_wvalid && vif.cfg_wready)
+          command_write_phase = beats_in_triangle;
+        ready_low_run = vif.prim_ready ? 0 : ready_low_run + 1;
+        if (vif.prim_valid && !vif.prim_ready)
+          shadow_stalls++;
+
+        // Bin command start
+        if (command_state == COMMAND_IDLE && (aw_fire || w_fire || ar_fire))
+          check(0, "l2.traffic_only_for_commands",
+                $sformatf("L2 handshake with no command running (aw %b w %b ar %b)",
+                                                             aw_fire, w_fire, ar_fire));
+        if (command_state == COMMAND_WAITING) begin
+          if (command_op == OP_CLEAR && ready_low_run >= 64)
+            start_command();
+          else if (command_op != OP_CLEAR && (aw_fire || w_fire || ar_fire))
+            start_command();
+        end
+
+        // Bin command progress
+        if (command_state == COMMAND_RUNNING) begin
+          if (command_op == OP_CLEAR && vif.prim_ready)
+            end_command();
+        end
+        if (command_state == COMMAND_RUNNING) begin
+          check(!transfer, "cmd.input_held_while_running", "a beat was accepted while a command ran");
+          if (aw_fire)
+            note_burst(longint'(vif.l2_awaddr), 1);
+          if (ar_fire)
+            note_burst(longint'(vif.l2_araddr), 0);
+          if (w_fire) begin
+            if (command_first_w < 0)
+              command_first_w = vif.cycle;
+            command_last_w = vif.cycle;
+            command_w_beats++;
+          end
+          if (b_fire) begin
+            command_responses++;
+            if (vif.l2_bresp[1])
+              command_errors++;
+          end
+          if (r_fire) begin
+            if (vif.l2_rresp[1])
+              command_errors++;
+            if (vif.l2_rlast)
+              command_responses++;
+          end
+          if (command_op != OP_CLEAR && command_responses == command_expected)
+            end_command();
+        end
+
+        // Primitive framing
+        if (transfer) begin
+          if (first_beat_cycle < 0)
+            first_beat_cycle = vif.cycle;
+          last_beat_cycle = vif.cycle;
+          if (vif.prim_abort) begin
+            if (beats_in_triangle > 0)
+              shadow_drops++;
+            beats_in_triangle = 0;
+          end else begin
+            if (beats_in_triangle < 3)
+              assembly[beats_in_triangle] = vif.prim_data;
+            beats_in_triangle++;
+            if (vif.prim_last) begin
+              if (beats_in_triangle == 3)
+                accept_triangle(triangle_t'({assembly[2], assembly[1], assembly[0]}));
+              else
+                shadow_drops++;
+              beats_in_triangle = 0;
+            end
+          end
+        end
+      end
+    endfunction
+
+    // Print the verdict and end the run
+    function void finish_bench();
+      $display("checks: %0d rules, %0d evaluations, %0d failed", rule_evaluations.num(), evaluations, failures);
+      $display("FIGURE cycles %0d", vif.cycle);
+      if (failures == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
+      $finish;
+    endfunction
+
+    task wait_cycles(int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    // Register access
+    task reg_write(input logic [11:0] address, input logic [31:0] data,
+                   input logic [1:0] expected = RESP_OKAY, input string rule = "reg.write_response");
+      logic [1:0] response;
+      bit completed;
+      cfg.write(address, data, response, completed);
+      check(completed && response == expected, rule,
+            $sformatf("write %h to %03h answered %b, expected %b", data, address, response, expected));
+    endtask
+
+    task reg_read(input logic [11:0] address, output logic [31:0] data,
+                  input logic [1:0] expected = RESP_OKAY, input string rule = "reg.read_response");
+      logic [1:0] response;
+      bit completed;
+      cfg.read(address, data, response, completed);
+      check(completed && response == expected, rule,
+            $sformatf("read of %03h answered %b, expected %b", address, response, expected));
+    endtask
+
+    task expect_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                         input string rule);
+      logic [31:0] value;
+      reg_read(address, value);
+      check((value & mask) == (expected & mask), rule,
+            $sformatf("register %03h reads %h, expected %h under mask %h", address, value, expected, mask));
+    endtask
+
+    // Program the surface addresses
+    task program_surfaces(longint new_color_base, longint new_color_pitch, longint new_depth_base,
+                          longint new_depth_pitch);
+      reg_write(REG_COLOR_BASE_LO, new_color_base[31:0]);
+      reg_write(REG_COLOR_BASE_HI, {24'h0, new_color_base[39:32]});
+      reg_write(REG_DEPTH_BASE_LO, new_depth_base[31:0]);
+      reg_write(REG_DEPTH_BASE_HI, {24'h0, new_depth_base[39:32]});
+      reg_write(REG_COLOR_PITCH, new_color_pitch[31:0]);
+      reg_write(REG_DEPTH_PITCH, new_depth_pitch[31:0]);
+      color_base = new_color_base & 40'hFF_FFFF_FF00;
+      depth_base = new_depth_base & 40'hFF_FFFF_FF00;
+      color_pitch = new_color_pitch & 32'h00FF_FF00;
+      depth_pitch = new_depth_pitch & 32'h00FF_FF00;
+    endtask
+
+    // Pick two separate surfaces at random
+    task program_random_surfaces();
+      longint base_a;
+      longint base_b;
+      longint pitch_a;
+      longint pitch_b;
+      base_a = (longint'(random32()) << 8) & 40'h7F_FFFF_FF00;
+      pitch_a = 256 * random_range(1, 64);
+      base_b = base_a + pitch_a * 48 + 256 * random_range(0, 1000);
+      pitch_b = 256 * random_range(1, 64);
+      if (chance(50))
+        program_surfaces(base_a, pitch_a, base_b, pitch_b);
+      else
+        program_surfaces(base_b, pitch_b, base_a, pitch_a);
+      note($sformatf("surfaces: colour %h pitch %0d, depth %h pitch %0d", color_base, color_pitch, depth_base,
+                     depth_pitch));
+    endtask
+
+    task set_clear_values(logic [31:0] depth_value, logic [31:0] color_value);
+      reg_write(REG_CLEAR_DEPTH, depth_value);
+      reg_write(REG_CLEAR_COLOR, color_value);
+      clear_depth_value = depth_value;
+      clear_color_value = color_value;
+    endtask
+
+    // Arm the tracker and write COMMAND
+    task issue_command(input int op, input bit depth_select, input bit color_select,
+                       input logic [1:0] expected = RESP_OKAY, input string rule = "cmd.accepted");
+      logic [1:0] response;
+      bit completed;
+      bit armed;
+      armed = 0;
+      if (expected == RESP_OKAY && op >= 1 && op <= 3 && (depth_select || color_select)) begin
+        command_op = op;
+        command_depth = depth_select;
+        command_color = color_select;
+        command_depth_base = depth_base;
+        command_depth_pitch = depth_pitch;
+        command_color_base = color_base;
+        command_color_pitch = color_pitch;
+        command_clear_depth = clear_depth_value;
+        command_clear_color = clear_color_value;
+        command_expected = 48 * (int'(depth_select) + int'(color_select));
+        command_bursts = 0;
+        command_responses = 0;
+        command_w_beats = 0;
+        command_errors = 0;
+        command_color_seen = 0;
+        command_first_w = -1;
+        command_last_w = -1;
+        for (int s = 0; s < 2; s++)
+          for (int y = 0; y < bin_rows; y++)
+            command_rows[s][y] = 0;
+        command_state = COMMAND_WAITING;
+        armed = 1;
+      end
+      l2.clear_statistics();
+      cfg.write(REG_COMMAND, {26'h0, color_select, depth_select, 2'b00, op[1:0]}, response, completed);
+      check(completed && response == expected, rule,
+            $sformatf("COMMAND op %0d depth %b colour %b answered %b, expected %b", op, depth_select, color_select,
+                      response, expected));
+      if (armed && response != RESP_OKAY && command_state == COMMAND_WAITING)
+        command_state = COMMAND_IDLE;
+    endtask
+
+    // Poll STATUS until busy falls
+    task wait_not_busy(input string rule, output logic [31:0] status, input int limit = 6000);
+      longint start;
+      start = vif.cycle;
+      forever begin
+        reg_read(REG_STATUS, status);
+        if (!status[0])
+          break;
+        if (vif.cycle - start > limit) begin
+          check(0, rule, $sformatf("STATUS.busy still set after %0d cycles", vif.cycle - start));
+          break;
+        end
+        wait_cycles(16);
+      end
+    endtask
+
+    // Run one command to its end and check its status and interrupt
+    task run_command(input int op, input bit depth_select, input bit color_select, input bit may_fail = 0);
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      bit has_work;
+      bit failed;
+      has_work = op >= 1 && op <= 3 && (depth_select || color_select);
+      note($sformatf("command: %s depth %b colour %b", command_name(op), depth_select, color_select));
+      issue_command(op, depth_select, color_select);
+      reg_read(REG_STATUS, status);
+      if (has_work)
+        check(status[0], "status.busy_after_command_write", $sformatf("STATUS %h right after the command", status));
+      wait_not_busy("cmd.completes", status);
+      check(command_state == COMMAND_IDLE, "cmd.busy_until_end",
+            $sformatf("STATUS.busy fell while the command was still %s at the ports",
+                      command_state == COMMAND_WAITING ? "waiting" : "running"));
+      failed = has_work && op != OP_CLEAR && command_errors > 0;
+      if (!may_fail)
+        check(!failed, "bench.no_unplanned_error", "the L2 answered with an error that the test did not plan");
+      check(status[1] == failed, "status.error_reports_failed_response",
+            $sformatf("STATUS %h after a command with %0d failed responses", status, command_errors));
+      check(!status[2], "status.aborted_clear_without_reset", $sformatf("STATUS %h", status));
+      reg_read(REG_IRQ_STATUS, irq_status);
+      check(irq_status[0], "irq.done_on_command_end", $sformatf("IRQ_STATUS %h", irq_status));
+      check(irq_status[1] == failed, "irq.error_on_failed_response", $sformatf("IRQ_STATUS %h", irq_status));
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      expect_register(REG_IRQ_STATUS, 32'h7, 32'h0, "irq.write_one_clears");
+    endtask
+
+    function string command_name(int op);
+      case (op)
+        OP_CLEAR: return "clear";
+        OP_LOAD: return "load";
+        OP_RESOLVE: return "resolve";
+        default: return "empty";
+      endcase
+    endfunction
+
+    // Compare the L2 with the model's expected rows of one resolve
+    task compare_surfaces(input bit depth_select, input bit color_select, input string rule,
+                          input longint depth_at = -1, input longint depth_row_pitch = -1,
+                          input longint color_at = -1, input longint color_row_pitch = -1);
+      for (int surface = 0; surface < 2; surface++) begin
+        int mismatches;
+        int unknown;
+        int compared;
+        longint base;
+        longint pitch;
+        string surface_name;
+        if ((surface == 0 && !depth_select) || (surface == 1 && !color_select))
+          continue;
+        surface_name = (surface == 0) ? "depth" : "colour";
+        mismatches = 0;
+        unknown = 0;
+        compared = 0;
+        base = (surface == 0) ? (depth_at >= 0 ? depth_at : depth_base) : (color_at >= 0 ? color_at : color_base);
+        pitch = (surface == 0) ? (depth_row_pitch >= 0 ? depth_row_pitch : depth_pitch)
+                               : (color_row_pitch >= 0 ? color_row_pitch : color_pitch);
+        for (int y = 0; y < bin_rows; y++)
+          for (int beat = 0; beat < 8; beat++) begin
+            longint line;
+            bit [255:0] expected;
+            bit [255:0] actual;
+            bit [7:0] unknown_mask;
+            line = row_address(base, pitch, y, beat) >> 5;
+            expected = model.expected_line(line);
+            unknown_mask = model.expected_unknown(line);
+            actual = l2.read_line(line);
+            for (int i = 0; i < 8; i++) begin
+              int x;
+              x = 8 * beat + i;
+              if (unknown_mask[i]) begin
+                unknown++;
+              end else begin
+                compared++;
+                if (expected[32*i +: 32] != actual[32*i +: 32]) begin
+                  mismatches++;
+                  if (mismatches <= 6)
+                    $display("  %s pixel (%0d, %0d): expected %h, L2 holds %h, last drawn by triangle %0d",
+                             surface_name, x, y, expected[32*i +: 32], actual[32*i +: 32],
+                             model.last_writer[y][x]);
+                end
+              end
+            end
+          end
+        check(mismatches == 0, {rule, surface == 0 ? ".depth" : ".color"},
+              $sformatf("%0d of %0d pixels differ from the model", mismatches, compared));
+        note($sformatf("compared %s: %0d pixels, %0d unknown, %0d differ", surface_name,
+                       compared, unknown, mismatches));
+      end
+    endtask
+
+    // Wait until BUSY_CYCLES stops counting
+    task wait_idle(input string rule);
+      logic [31:0] busy_before;
+      logic [31:0] busy_after;
+      int tries;
+      tries = 0;
+      wait_cycles(48);
+      reg_read(REG_BUSY_CYCLES, busy_before);
+      forever begin
+        wait_cycles(48);
+        reg_read(REG_BUSY_CYCLES, busy_after);
+        if (busy_after == busy_before)
+          break;
+        busy_before = busy_after;
+        tries++;
+        if (tries > 150) begin
+          check(0, rule, "BUSY_CYCLES kept counting");
+          break;
+        end
+      end
+      settled_count = accepted_count;
+    endtask
+
+    // Clear the counters while the ports are quiet
+    task clear_counters();
+      window_start_cycle = vif.cycle;
+      reg_write(REG_PERF_CLEAR, 32'h1);
+      shadow_triangles = 0;
+      shadow_drops = 0;
+      shadow_stalls = 0;
+      shadow_resolve_cycles = 0;
+      fragments_base = model.fragments;
+      quads_base = model.quads;
+      model.counts_exact = 1;
+    endtask
+
+    // Compare every counter with the bench's own count
+    task check_counters(input string phase, input bit exact_stalls = 1);
+      logic [31:0] triangles;
+      logic [31:0] drops;
+      logic [31:0] fragments;
+      logic [31:0] quads;
+      logic [31:0] write_span;
+      logic [31:0] busy;
+      logic [31:0] stalls;
+      logic [31:0] resolve;
+      longint elapsed;
+      longint expected_fragments;
+      longint expected_quads;
+      elapsed = vif.cycle - window_start_cycle;
+      expected_fragments = model.fragments - fragments_base;
+      expected_quads = model.quads - quads_base;
+      reg_read(REG_TRIANGLES, triangles);
+      reg_read(REG_DROP_COUNT, drops);
+      reg_read(REG_FRAGMENTS, fragments);
+      reg_read(REG_QUADS, quads);
+      reg_read(REG_WRITE_SPAN, write_span);
+      reg_read(REG_BUSY_CYCLES, busy);
+      reg_read(REG_STALL_CYCLES, stalls);
+      reg_read(REG_RESOLVE_CYCLES, resolve);
+      note($sformatf("%s counters: triangles %0d drops %0d fragments %0d quads %0d", phase, triangles, drops,
+                     fragments, quads));
+      note($sformatf("%s counters: span %0d busy %0d stalls %0d resolve %0d", phase, write_span, busy, stalls,
+                     resolve));
+      check(triangles == shadow_triangles, "counter.triangles",
+            $sformatf("%s: TRIANGLES %0d, bench counted %0d", phase, triangles, shadow_triangles));
+      check(drops == shadow_drops, "counter.drop_count",
+            $sformatf("%s: DROP_COUNT %0d, bench counted %0d", phase, drops, shadow_drops));
+      if (model.counts_exact) begin
+        check(fragments == expected_fragments, "counter.fragments",
+              $sformatf("%s: FRAGMENTS %0d, model counted %0d", phase, fragments, expected_fragments));
+        check(quads == expected_quads, "counter.quads",
+              $sformatf("%s: QUADS %0d, model counted %0d", phase, quads, expected_quads));
+      end
+      if (fragments == 0)
+        check(write_span == 0, "counter.write_span",
+              $sformatf("%s: WRITE_SPAN %0d with no fragment", phase, write_span));
+      else
+        check(longint'(write_span) * 4 * num_tiles >= fragments && write_span <= elapsed, "counter.write_span",
+              $sformatf("%s: WRITE_SPAN %0d for %0d fragments in a window of %0d cycles", phase, write_span,
+                        fragments, elapsed));
+      check(longint'(busy) * 4 * num_tiles >= fragments && busy <= elapsed, "counter.busy_cycles",
+            $sformatf("%s: BUSY_CYCLES %0d for %0d fragments in a window of %0d cycles", phase, busy, fragments,
+                      elapsed));
+      if (exact_stalls)
+        check(stalls == shadow_stalls, "counter.stall_cycles",
+              $sformatf("%s: STALL_CYCLES %0d, bench counted %0d", phase, stalls, shadow_stalls));
+      else
+        check(stalls <= shadow_stalls && stalls + READY_RISE_LIMIT >= shadow_stalls, "counter.stall_cycles",
+              $sformatf("%s: STALL_CYCLES %0d, bench counted %0d across a reset", phase, stalls, shadow_stalls));
+      check(resolve == shadow_resolve_cycles, "counter.resolve_cycles",
+            $sformatf("%s: RESOLVE_CYCLES %0d, L2 port saw %0d", phase, resolve, shadow_resolve_cycles));
+    endtask
+
+    // Primitive sender
+    task send_transfer(input logic [255:0] data, input bit last, input bit abort);
+      int waited;
+      waited = 0;
+      vif.prim_valid <= 1;
+      vif.prim_data <= data;
+      vif.prim_last <= last;
+      vif.prim_abort <= abort;
+      forever begin
+        @(posedge vif.clk);
+        if (vif.prim_ready)
+          break;
+        waited++;
+        if (waited == 20000)
+          check(0, "prim.beat_accepted", {"a beat waited 20000 cycles, in step: ", last_note});
+      end
+      vif.prim_valid <= 0;
+      vif.prim_last <= 0;
+      vif.prim_abort <= 0;
+    endtask
+
+    task send_triangle(input triangle_t t);
+      logic [767:0] word;
+      word = t;
+      send_transfer(word[255:0], 0, 0);
+      send_transfer(word[511:256], 0, 0);
+      send_transfer(word[767:512], 1, 0);
+    endtask
+
+    task send_abort();
+      send_transfer({8{random32()}}, random32() % 2, 1);
+    endtask
+
+    // Stream triangles from a queue until told to stop
+    triangle_t stream_queue [$];
+
+    task stream_sender();
+      stream_running = 1;
+      while (stream_enable) begin
+        triangle_t t;
+        logic [767:0] word;
+        if (stream_queue.size() == 0) begin
+          @(posedge vif.clk);
+          continue;
+        end
+        t = stream_queue.pop_front();
+        word = t;
+        for (int beat = 0; beat < 3; beat++) begin
+          if (stream_pause_beats == beat && beat > 0 && stream_pause_cycles > 0) begin
+            repeat (stream_pause_cycles) @(posedge vif.clk);
+            stream_pause_cycles = 0;
+          end
+          send_transfer(word[256*beat +: 256], beat == 2, 0);
+        end
+      end
+      stream_running = 0;
+    endtask
+
+    // Triangle builders
+    function draw_state_t base_state();
+      draw_state_t st;
+      st = '0;
+      st.xmin = 0;
+      st.xmax = 63;
+      st.ymin = 0;
+      st.ymax = 47;
+      st.depth_func = FUNC_ALWAYS;
+      st.stencil_func = FUNC_ALWAYS;
+      st.stencil_read_mask = 8'hFF;
+      st.stencil_write_mask = 8'hFF;
+      st.src_factor = FACTOR_ONE;
+      st.dst_factor = FACTOR_ZERO;
+      st.color_mask = 4'hF;
+      return st;
+    endfunction
+
+    function plane_t make_edge(int a, int b, int c);
+      plane_t e;
+      e.a = a;
+      e.b = b;
+      e.c = c;
+      return e;
+    endfunction
+
+    // Rectangle of pixels, with edges that pass everywhere
+    function triangle_t box_triangle(int x0, int x1, int y0, int y1, draw_state_t st);
+      triangle_t t;
+      t = '0;
+      st.xmin = x0;
+      st.xmax = x1;
+      st.ymin = y0;
+      st.ymax = y1;
+      t.state = st;
+      for (int i = 0; i < 3; i++)
+        t.edges[i] = make_edge(0, 0, 1);
+      return t;
+    endfunction
+
+    // Triangle whose edges contain the whole bin
+    function triangle_t full_bin_triangle(draw_state_t st);
+      triangle_t t;
+      int margin;
+      t = '0;
+      t.state = st;
+      margin = random_range(1, 40);
+      t.edges[0] = make_edge(256, 0, 256 * margin);
+      t.edges[1] = make_edge(0, 256, 256 * random_range(1, 40));
+      t.edges[2] = make_edge(-256, -256, 256 * (110 + random_range(1, 40)));
+      return t;
+    endfunction
+
+    // Triangle from vertices in sixteenths of a pixel, measured from the centre of pixel (0, 0)
+    function triangle_t vertex_triangle(int vx [3], int vy [3], draw_state_t st, bit tight_box);
+      triangle_t t;
+      longint centre;
+      int lo_x;
+      int hi_x;
+      int lo_y;
+      int hi_y;
+      t = '0;
+      for (int i = 0; i < 3; i++) begin
+        int j;
+        longint dx;
+        longint dy;
+        j = (i + 1) % 3;
+        dx = vx[j] - vx[i];
+        dy = vy[j] - vy[i];
+        t.edges[i].a = 32'(-16 * dy);
+        t.edges[i].b = 32'(16 * dx);
+        t.edges[i].c = 32'(dy * vx[i] - dx * vy[i]);
+      end
+      centre = longint'(vx[1] - vx[0]) * (vy[0] + vy[1] + vy[2] - 3 * vy[0])
+             - longint'(vy[1] - vy[0]) * (vx[0] + vx[1] + vx[2] - 3 * vx[0]);
+      if (centre < 0)
+        for (int i = 0; i < 3; i++) begin
+          t.edges[i].a = -t.edges[i].a;
+          t.edges[i].b = -t.edges[i].b;
+          t.edges[i].c = -t.edges[i].c;
+        end
+      if (tight_box) begin
+        lo_x = vx[0];
+        hi_x = vx[0];
+        lo_y = vy[0];
+        hi_y = vy[0];
+        for (int i = 1; i < 3; i++) begin
+          if (vx[i] < lo_x) lo_x = vx[i];
+          if (vx[i] > hi_x) hi_x = vx[i];
+          if (vy[i] < lo_y) lo_y = vy[i];
+          if (vy[i] > hi_y) hi_y = vy[i];
+        end
+        lo_x = (lo_x >>> 4);
+        hi_x = (hi_x >>> 4) + 1;
+        lo_y = (lo_y >>> 4);
+        hi_y = (hi_y >>> 4) + 1;
+        st.xmin = (lo_x < 0) ? 0 : (lo_x > 63 ? 63 : lo_x);
+        st.xmax = (hi_x < 0) ? 0 : (hi_x > 63 ? 63 : hi_x);
+        st.ymin = (lo_y < 0) ? 0 : (lo_y > 63 ? 63 : lo_y);
+        st.ymax = (hi_y < 0) ? 0 : (hi_y > 63 ? 63 : hi_y);
+      end
+      t.state = st;
+      return t;
+    endfunction
+
+    function triangle_t flat_depth(triangle_t t, int depth);
+      t.depth.a = 0;
+      t.depth.b = 0;
+      t.depth.c = 32'(16 * depth + 8);
+      return t;
+    endfunction
+
+    function triangle_t flat_color(triangle_t t, logic [31:0] rgba);
+      for (int k = 0; k < 4; k++) begin
+        t.color[k].a = 0;
+        t.color[k].b = 0;
+        t.color[k].c = 24'(4096 * int'(rgba[8*k +: 8]) + 2048);
+      end
+      return t;
+    endfunction
+
+    function triangle_t random_color(triangle_t t, int slope);
+      for (int k = 0; k < 4; k++) begin
+        t.color[k].a = 24'(random_range(-slope, slope));
+        t.color[k].b = 24'(random_range(-slope, slope));
+        t.color[k].c = 24'(random_range(-40 * 4096, 300 * 4096));
+      end
+      return t;
+    endfunction
+
+    function triangle_t random_depth(triangle_t t, int centre, int spread, int slope);
+      t.depth.a = 32'(random_range(-slope, slope));
+      t.depth.b = 32'(random_range(-slope, slope));
+      t.depth.c = 32'(16 * (centre + random_range(-spread, spread)) + random_range(0, 15));
+      return t;
+    endfunction
+
+    // Draw state with every field at random
+    function draw_state_t random_state();
+      draw_state_t st;
+      st = {random32(), random32(), random32()};
+      if (chance(40))
+        st.depth_func = chance(50) ? FUNC_LESS : FUNC_LEQUAL;
+      if (chance(50))
+        st.stencil_func = FUNC_ALWAYS;
+      if (chance(50))
+        st.stencil_read_mask = 8'hFF;
+      if (chance(50))
+        st.stencil_write_mask = 8'hFF;
+      if (chance(40))
+        st.blend_enable = 0;
+      if (chance(80))
+        st.src_factor = random_range(0, 10);
+      if (chance(80))
+        st.dst_factor = random_range(0, 10);
+      if (chance(50))
+        st.color_mask = 4'hF;
+      st.xmin = 0;
+      st.xmax = 63;
+      st.ymin = 0;
+      st.ymax = 47;
+      return st;
+    endfunction
+
+    // Random triangle of a given size in pixels, placed around the bin
+    function triangle_t random_triangle(int size, draw_state_t st);
+      int vx [3];
+      int vy [3];
+      int cx;
+      int cy;
+      longint area;
+      cx = random_range(-8, 71) * 16;
+      cy = random_range(-8, 55) * 16;
+      do begin
+        for (int i = 0; i < 3; i++) begin
+          vx[i] = cx + random_range(-8 * size, 8 * size);
+          vy[i] = cy + random_range(-8 * size, 8 * size);
+        end
+        area = longint'(vx[1] - vx[0]) * (vy[2] - vy[0]) - longint'(vy[1] - vy[0]) * (vx[2] - vx[0]);
+      end while (area == 0);
+      return vertex_triangle(vx, vy, st, chance(80));
+    endfunction
+
+    // Start of every run
+    task start_bench();
+      logic [31:0] id;
+      note($sformatf("test %s, period %0.3f ns", test_name, period_ns));
+      vif.rst_n = 0;
+      vif.reg_rst_n = 0;
+      wait_cycles(16);
+      @(posedge vif.reg_clk);
+      vif.rst_n <= 1;
+      vif.reg_rst_n <= 1;
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      reg_read(REG_ID, id);
+      check(id[31:16] == 16'h5241 && (id[15:0] == 12 || id[15:0] == 16), "reg.id", $sformatf("ID reads %h", id));
+      if (id[15:0] == 16)
+        num_tiles = 16;
+      note($sformatf("ID %h", id));
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+    endtask
+
+    // Sustained fill rate, mesh and colour resolve
+    task test_workload();
+      logic [31:0] fragments;
+      logic [31:0] span;
+      real rate;
+      longint resolve_cycles;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'hFF20_2020);
+      run_command(OP_CLEAR, 1, 1);
+      clear_counters();
+
+      // Draw opaque triangles that cover the bin, each in front of the last
+      note("workload: 16 triangles over the whole bin");
+      for (int i = 0; i < 16; i++) begin
+        draw_state_t st;
+        triangle_t t;
+        st = base_state();
+        st.depth_func = FUNC_LESS;
+        st.depth_write = 1;
+        t = full_bin_triangle(st);
+        t.depth.a = 32'(16 * random_range(0, 8));
+        t.depth.b = 32'(16 * random_range(0, 8));
+        t.depth.c = 32'(16 * (24'hF0_0000 - 24'h8000 * i) + random_range(0, 15));
+        t = random_color(t, 4096 * 4);
+        send_triangle(t);
+      end
+      wait_idle("workload.drains");
+      check_counters("full-bin");
+      reg_read(REG_FRAGMENTS, fragments);
+      reg_read(REG_WRITE_SPAN, span);
+      rate = (span == 0) ? 0.0 : real'(fragments) / real'(span);
+      $display("FIGURE fragments_per_cycle %0.2f", rate);
+      check(rate >= 46.0, "goal.fragments_per_cycle", $sformatf("%0.2f fragments a cycle, goal 46", rate));
+
+      // Draw a mesh of small triangles, two to each 8x8 region
+      clear_counters();
+      note("workload: mesh of 96 triangles");
+      for (int region = 0; region < 48; region++) begin
+        int x0;
+        int y0;
+        int vx [3];
+        int vy [3];
+        draw_state_t st;
+        triangle_t t;
+        x0 = 16 * (8 * (region % 8)) - 8;
+        y0 = 16 * (8 * (region / 8)) - 8;
+        st = base_state();
+        st.depth_func = FUNC_LESS;
+        st.depth_write = 1;
+        for (int half = 0; half < 2; half++) begin
+          if (region % 2 == 0) begin
+            vx = half == 0 ? '{x0, x0 + 128, x0} : '{x0 + 128, x0 + 128, x0};
+            vy = half == 0 ? '{y0, y0, y0 + 128} : '{y0, y0 + 128, y0 + 128};
+          end else begin
+            vx = half == 0 ? '{x0, x0 + 128, x0 + 128} : '{x0, x0 + 128, x0};
+            vy = half == 0 ? '{y0, y0, y0 + 128} : '{y0, y0 + 128, y0 + 128};
+          end
+          t = vertex_triangle(vx, vy, st, 1);
+          t = random_depth(t, 24'h10_0000, 4096, 256);
+          t = random_color(t, 4096 * 8);
+          send_triangle(t);
+        end
+      end
+      wait_idle("workload.drains");
+      check_counters("mesh");
+      reg_read(REG_FRAGMENTS, fragments);
+      reg_read(REG_WRITE_SPAN, span);
+      rate = (span == 0) ? 0.0 : real'(fragments) / real'(span);
+      $display("FIGURE mesh_fragments_per_cycle %0.2f", rate);
+
+      // Resolve colour into an L2 that takes every beat
+      clear_counters();
+      run_command(OP_RESOLVE, 0, 1);
+      resolve_cycles = l2.last_w_cycle - l2.first_w_cycle + 1;
+      $display("FIGURE resolve_cycles %0d", resolve_cycles);
+      check(l2.w_beats == 384, "l2.resolve_beats", $sformatf("%0d write beats", l2.w_beats));
+      check(resolve_cycles <= 384, "goal.resolve_cycles", $sformatf("%0d cycles, goal 384", resolve_cycles));
+      check_counters("resolve");
+      compare_surfaces(0, 1, "workload.image");
+      run_command(OP_RESOLVE, 1, 0);
+      compare_surfaces(1, 0, "workload.image");
+    endtask
+
+    // A bin split on its diagonal, and edges at pixel centres
+    task test_diagonal();
+      logic [31:0] fragments;
+      logic [31:0] span;
+      real rate;
+      int pairs;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      clear_counters();
+      note("diagonal: 8 pairs of triangles that split the bin on its diagonal");
+      for (int i = 0; i < 8; i++)
+        for (int half = 0; half < 2; half++) begin
+          draw_state_t st;
+          triangle_t t;
+          int sign;
+          st = base_state();
+          st.depth_func = FUNC_LESS;
+          st.depth_write = 1;
+          sign = (half == 0) ? 1 : -1;
+          t = '0;
+          t.state = st;
+          t.edges[0] = make_edge(sign * 768, -sign * 1024, -sign * 128);
+          t.edges[1] = make_edge(0, 0, 1);
+          t.edges[2] = make_edge(0, 0, 1);
+          t = flat_depth(t, 24'hF0_0000 - 24'h1000 * i);
+          t = random_color(t, 4096 * 4);
+          send_triangle(t);
+        end
+      wait_idle("diagonal.drains");
+      check_counters("diagonal");
+      reg_read(REG_FRAGMENTS, fragments);
+      reg_read(REG_WRITE_SPAN, span);
+      rate = (span == 0) ? 0.0 : real'(fragments) / real'(span);
+      $display("FIGURE diagonal_fragments_per_cycle %0.2f", rate);
+      check(fragments == 8 * 3072, "diagonal.pairs_cover_bin_once", $sformatf("%0d fragments", fragments));
+      check(rate >= 40.0, "diagonal.fill_rate",
+            $sformatf("%0.2f fragments a cycle, about 44 expected", rate));
+
+      // Count the triangles at each pixel in stencil, and which side in red or green
+      set_clear_values(32'h0000_0000, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      clear_counters();
+      note("diagonal: pairs of triangles that share an edge");
+      pairs = 0;
+      for (int i = 0; i < 26; i++) begin
+        int a;
+        int b;
+        int c;
+        int x0;
+        int x1;
+        int y0;
+        int y1;
+        x0 = 0;
+        x1 = 63;
+        y0 = 0;
+        y1 = 47;
+        case (i)
+          0: begin a = -2561; b = 0; c = 1281; end
+          1: begin a = 2561; b = 0; c = -1281 - 2561 * 20; end
+          2: begin a = 256; b = 0; c = -256 * 10; end
+          3: begin a = 0; b = 256; c = -256 * 5; end
+          4: begin a = 256; b = -256; c = 0; end
+          5: begin a = -256; b = 512; c = 128; end
+          6: begin a = 32'h7FFF_FFFF; b = -32'h7FFF_FFFF; c = -32'h7FFF_FFFF; end
+          7: begin a = 32'h4000_0000; b = 32'h3FFF_FFFF; c = -32'h7FFF_FFFF; end
+          8: begin a = -32'h7FFF_FFFF; b = -32'h7FFF_FFFF; c = 32'h7FFF_FFFF; end
+          9: begin a = 0; b = -32'h7FFF_FFFF; c = 32'h7FFF_FFFF; end
+          10: begin a = 1; b = -1; c = 0; x0 = 20; x1 = 43; end
+          11: begin a = 0; b = 0; c = 1; end
+          12: begin a = 768; b = -1024; c = -128; y0 = 5; y1 = 63; end
+          13: begin a = 256; b = 256; c = -256 * 40; x0 = 30; x1 = 29; end
+          default: begin
+            a = 256 * random_range(-6, 6);
+            b = 256 * random_range(-6, 6);
+            c = 128 * random_range(-200, 200);
+            if (chance(30)) begin
+              a = a + random_range(-3, 3);
+              b = b + random_range(-3, 3);
+            end
+            x0 = random_range(0, 20);
+            x1 = random_range(40, 63);
+            y0 = random_range(0, 15);
+            y1 = random_range(30, 63);
+          end
+        endcase
+        for (int half = 0; half < 2; half++) begin
+          draw_state_t st;
+          triangle_t t;
+          st = base_state();
+          st.zpass_op = OP_INCR_SAT;
+          st.blend_enable = 1;
+          st.src_factor = FACTOR_ONE;
+          st.dst_factor = FACTOR_ONE;
+          t = box_triangle(x0, x1, y0, y1, st);
+          t.edges[0] = (half == 0) ? make_edge(a, b, c) : make_edge(-a, -b, -c);
+          if (i == 1 && half == 0)
+            t.edges[0] = make_edge(-2561, 0, 1281 + 2561 * 20);
+          if (i == 1 && half == 1)
+            t.edges[0] = make_edge(2561, 0, -1281 - 2561 * 20);
+          t = flat_color(t, half == 0 ? 32'h0000_0001 : 32'h0000_0100);
+          send_triangle(t);
+        end
+        pairs++;
+      end
+
+      // Check in the model that exactly one of the pair covers each pixel of the shared edge
+      begin
+        triangle_t left;
+        triangle_t right;
+        int both;
+        int neither;
+        left = box_triangle(0, 63, 0, 47, base_state());
+        right = left;
+        left.edges[0] = make_edge(-2561, 0, 1281);
+        right.edges[0] = make_edge(2561, 0, -1281);
+        both = 0;
+        neither = 0;
+        for (int y = 0; y < bin_rows; y++)
+          for (int x = 0; x < bin_columns; x++) begin
+            if (pixel_covered(left, x, y) && pixel_covered(right, x, y))
+              both++;
+            if (!pixel_covered(left, x, y) && !pixel_covered(right, x, y))
+              neither++;
+          end
+        check(both == 0 && neither == 0, "edges.model_shared_edge_exclusive",
+              $sformatf("%0d pixels drawn twice, %0d never", both, neither));
+      end
+
+      // Boxes at the edges of the bin
+      begin
+        draw_state_t st;
+        st = base_state();
+        st.zpass_op = OP_INCR_WRAP;
+        send_triangle(flat_color(box_triangle(0, 63, 40, 63, st), 32'h0001_0000));
+        send_triangle(flat_color(box_triangle(9, 8, 0, 47, st), 32'h0001_0000));
+        send_triangle(flat_color(box_triangle(5, 5, 7, 7, st), 32'h0001_0000));
+        send_triangle(flat_color(box_triangle(63, 63, 47, 47, st), 32'h0001_0000));
+        send_triangle(flat_color(box_triangle(0, 0, 0, 0, st), 32'h0001_0000));
+        send_triangle(flat_color(box_triangle(10, 20, 50, 60, st), 32'h0001_0000));
+      end
+      wait_idle("diagonal.drains");
+      check_counters("shared edges");
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "edges.image");
+    endtask
+
+    // Random triangles and draw state against the model
+    task test_random();
+      int count;
+      program_random_surfaces();
+      l2.aw_ready_percent = 70;
+      l2.w_ready_percent = 80;
+      l2.ar_ready_percent = 70;
+      l2.r_valid_percent = 80;
+      run_command(OP_LOAD, 1, 1);
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      l2.ar_ready_percent = 100;
+      l2.r_valid_percent = 100;
+      clear_counters();
+      count = 200;
+      note($sformatf("random: %0d triangles", count));
+      for (int i = 0; i < count; i++) begin
+        triangle_t t;
+        int size;
+        size = chance(55) ? random_range(1, 10) : (chance(70) ? random_range(10, 32) : random_range(32, 90));
+        if (i > 4 && chance(8)) begin
+          t = accepted_log[accepted_log.size() - 1 - random_range(0, 4)];
+        end else begin
+          t = random_triangle(size, random_state());
+          t = random_depth(t, random_range(0, 24'hFF_FFFF), 1 << 20, 16 * 4096);
+          t = random_color(t, 4096 * random_range(1, 40));
+        end
+        send_triangle(t);
+        if (chance(15))
+          wait_cycles(random_range(1, 6));
+        if (i % 35 == 34)
+          note($sformatf("random: %0d triangles sent", i + 1));
+      end
+      wait_idle("random.drains");
+      check_counters("random");
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "random.image");
+    endtask
+
+    // Every depth and stencil function, stencil operation, blend factor and colour mask
+    task test_functions();
+      int depth_of [48];
+      logic [7:0] ref_one [48];
+      logic [7:0] ref_two [48];
+      program_random_surfaces();
+      for (int round = 0; round < 2; round++) begin
+        set_clear_values(random32(), random32());
+        run_command(OP_CLEAR, 1, 1);
+        note($sformatf("functions: round %0d, preparing 48 cells", round));
+
+        // Give each region two depths, two stencil values and a colour ramp
+        for (int region = 0; region < 48; region++) begin
+          int x0;
+          int y0;
+          draw_state_t st;
+          triangle_t t;
+          int vx [3];
+          int vy [3];
+          x0 = 8 * (region % 8);
+          y0 = 8 * (region / 8);
+          depth_of[region] = random_range(16, 24'hFF_FF00);
+          case (region % 4)
+            0: ref_one[region] = 8'hFF;
+            1: ref_one[region] = 8'h00;
+            default: ref_one[region] = random32();
+          endcase
+          do
+            ref_two[region] = random32();
+          while (ref_two[region] == ref_one[region]);
+          st = base_state();
+          st.depth_write = 1;
+          st.zpass_op = OP_REPLACE;
+          st.stencil_ref = ref_one[region];
+          t = box_triangle(x0, x0 + 7, y0, y0 + 7, st);
+          t = flat_depth(t, depth_of[region]);
+          t = random_color(t, 4096 * 24);
+          send_triangle(t);
+          st.stencil_ref = ref_two[region];
+          vx = '{16 * x0 - 8, 16 * x0 + 120, 16 * x0 - 8};
+          vy = '{16 * y0 - 8, 16 * y0 + 120, 16 * y0 + 120};
+          t = vertex_triangle(vx, vy, st, 0);
+          t.state.xmin = x0;
+          t.state.xmax = x0 + 7;
+          t.state.ymin = y0;
+          t.state.ymax = y0 + 7;
+          t = flat_depth(t, depth_of[region] + 2);
+          t = random_color(t, 4096 * 24);
+          send_triangle(t);
+        end
+
+        // Test each region with one field set and the rest at random
+        note($sformatf("functions: round %0d, testing 48 cells", round));
+        for (int region = 0; region < 48; region++) begin
+          int x0;
+          int y0;
+          draw_state_t st;
+          triangle_t t;
+          x0 = 8 * (region % 8);
+          y0 = 8 * (region / 8);
+          st = random_state();
+          st.stencil_ref = chance(60) ? ref_one[region] : (chance(50) ? ref_two[region] : random32());
+          if (round == 0) begin
+            if (region < 16) begin
+              st.depth_func = region % 8;
+              st.depth_write = region / 8;
+              st.stencil_func = FUNC_ALWAYS;
+            end else if (region < 32) begin
+              st.stencil_func = region % 8;
+              if ((region < 24) == (ref_one[region] > ref_two[region]))
+                st.stencil_ref = ref_one[region];
+              else
+                st.stencil_ref = ref_two[region];
+              st.stencil_read_mask = 8'hFF;
+              st.depth_func = FUNC_ALWAYS;
+            end else if (region < 40) begin
+              st.sfail_op = region - 32;
+              st.stencil_write_mask = 8'hFF;
+              st.stencil_func = FUNC_EQUAL;
+              st.stencil_ref = ref_one[region];
+              st.stencil_read_mask = 8'hFF;
+            end else begin
+              st.zfail_op = region - 40;
+              st.stencil_write_mask = 8'hFF;
+              st.stencil_func = FUNC_ALWAYS;
+              st.depth_func = FUNC_LESS;
+            end
+          end else begin
+            if (region < 8) begin
+              st.zpass_op = region;
+              st.stencil_write_mask = 8'hFF;
+              st.stencil_func = FUNC_ALWAYS;
+              st.depth_func = FUNC_ALWAYS;
+            end else if (region < 24) begin
+              st.blend_enable = 1;
+              st.src_factor = region - 8;
+              st.stencil_func = FUNC_ALWAYS;
+              st.depth_func = FUNC_ALWAYS;
+              st.color_mask = 4'hF;
+            end else if (region < 40) begin
+              st.blend_enable = 1;
+              st.dst_factor = region - 24;
+              st.stencil_func = FUNC_ALWAYS;
+              st.depth_func = FUNC_ALWAYS;
+              st.color_mask = 4'hF;
+            end else begin
+              int masks [8];
+              masks = '{0, 1, 2, 4, 8, 5, 10, 15};
+              st.color_mask = masks[region - 40];
+              st.stencil_func = FUNC_ALWAYS;
+              st.depth_func = FUNC_ALWAYS;
+            end
+          end
+          t = box_triangle(x0, x0 + 7, y0, y0 + 7, st);
+          t.depth.a = 16;
+          t.depth.b = 0;
+          t.depth.c = 32'(16 * (depth_of[region] - x0 - 3) + 8);
+          t = random_color(t, 4096 * 24);
+          send_triangle(t);
+        end
+        wait_idle("functions.drains");
+        run_command(OP_RESOLVE, 1, 1);
+        compare_surfaces(1, 1, $sformatf("functions.round%0d", round));
+      end
+
+      // Check that the stimulus reached every function
+      for (int f = 0; f < 8; f++) begin
+        if (f != FUNC_NEVER) begin
+          check(model.depth_outcome[f][1] > 0, "functions.reached_depth_pass", $sformatf("depth function %0d", f));
+          check(model.stencil_outcome[f][1] > 0, "functions.reached_stencil_pass",
+                $sformatf("stencil function %0d", f));
+        end
+        if (f != FUNC_ALWAYS) begin
+          check(model.depth_outcome[f][0] > 0, "functions.reached_depth_fail", $sformatf("depth function %0d", f));
+          check(model.stencil_outcome[f][0] > 0, "functions.reached_stencil_fail",
+                $sformatf("stencil function %0d", f));
+        end
+        for (int slot = 0; slot < 3; slot++)
+          check(f == OP_KEEP ? model.operation_applied[slot][f] > 0 : model.operation_changed[slot][f] > 0,
+                "functions.reached_stencil_operation", $sformatf("operation %0d in slot %0d", f, slot));
+      end
+      for (int code = 0; code < 16; code++) begin
+        check(model.src_factor_used[code] > 0, "functions.reached_blend_factor",
+              $sformatf("source factor %0d", code));
+        check(model.dst_factor_used[code] > 0, "functions.reached_blend_factor",
+              $sformatf("destination factor %0d", code));
+      end
+      check(model.depth_write_used[0] > 0 && model.depth_write_used[1] > 0, "functions.reached_depth_write", "");
+      for (int m = 0; m < 16; m++)
+        if (m == 0 || m == 1 || m == 2 || m == 4 || m == 8 || m == 5 || m == 10 || m == 15)
+          check(model.mask_used[m] > 0, "functions.reached_color_mask", $sformatf("mask %h", m));
+    endtask
+
+    // Quads of one address close together, and blended quads behind failing ones
+    task test_hazard();
+      int depth;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h8080_8080);
+      run_command(OP_CLEAR, 1, 1);
+      clear_counters();
+
+      // Repeat one quad address at distances from 1 to 8 quads of its tile
+      depth = 24'hF0_0000;
+      for (int phase = 0; phase < 2; phase++) begin
+        note($sformatf("hazard: repeated quad address, LESS depth and INCR stencil, pass %0d", phase));
+        for (int i = 0; i < 96; i++) begin
+          draw_state_t st;
+          triangle_t t;
+          int left;
+          int right;
+          left = random_range(0, 3);
+          right = random_range(0, 4);
+          st = base_state();
+          st.depth_func = FUNC_LESS;
+          st.depth_write = 1;
+          st.zpass_op = OP_INCR_SAT;
+          st.zfail_op = (phase == 0) ? OP_INCR_SAT : OP_KEEP;
+          if (chance(15)) begin
+            st.blend_enable = 1;
+            st.src_factor = FACTOR_SRC_ALPHA;
+            st.dst_factor = FACTOR_ONE_MINUS_SRC_ALPHA;
+          end
+          t = box_triangle(24 - 8 * left, 25 + 8 * right, 0, chance(25) ? 7 : 1, st);
+          depth = depth - random_range(0, 40);
+          t = flat_depth(t, depth + random_range(-30, 30));
+          t = random_color(t, 4096 * 8);
+          send_triangle(t);
+        end
+        for (int i = 0; i < 16; i++) begin
+          draw_state_t st;
+          triangle_t t;
+          st = base_state();
+          st.depth_func = FUNC_LESS;
+          st.depth_write = 1;
+          st.zpass_op = OP_INCR_SAT;
+          st.zfail_op = OP_INCR_WRAP;
+          t = box_triangle(24, 25, 0, 1, st);
+          depth = depth - random_range(0, 10);
+          t = flat_depth(t, depth + random_range(-8, 8));
+          t = random_color(t, 4096 * 8);
+          send_triangle(t);
+        end
+      end
+      wait_idle("hazard.repeated_address_drains");
+
+      // Put a blended quad behind a failing quad of the same address, with 0 to 7 quads between
+      note("hazard: blended quads behind failing quads of the same address");
+      for (int gap = 0; gap < 8; gap++)
+        for (int kind = 0; kind < 3; kind++) begin
+          draw_state_t st;
+          triangle_t t;
+          int qx;
+          qx = 16 + 8 * (kind % 2);
+          st = base_state();
+          case (kind)
+            0: st.depth_func = FUNC_NEVER;
+            1: begin
+              st.stencil_func = FUNC_NEVER;
+              st.sfail_op = OP_INCR_WRAP;
+            end
+            default: begin
+              st.depth_func = FUNC_GREATER;
+              st.zfail_op = OP_INVERT;
+            end
+          endcase
+          t = flat_depth(box_triangle(qx, qx + 1, 6, 7, st), 24'h80_0000);
+          t = random_color(t, 4096 * 8);
+          send_triangle(t);
+          for (int j = 0; j < gap; j++) begin
+            draw_state_t filler;
+            int fx;
+            filler = base_state();
+            fx = 8 * random_range(0, 7);
+            send_triangle(random_color(box_triangle(fx, fx + 1, 6, 7, filler), 4096 * 8));
+          end
+          st = base_state();
+          st.blend_enable = 1;
+          st.src_factor = FACTOR_SRC_ALPHA;
+          st.dst_factor = FACTOR_ONE_MINUS_SRC_ALPHA;
+          t = random_color(box_triangle(qx, qx + 1, 6, 7, st), 4096 * 8);
+          send_triangle(t);
+        end
+
+      // Mix blended and opaque quads over the quads of one tile row
+      for (int i = 0; i < 48; i++) begin
+        draw_state_t st;
+        triangle_t t;
+        int fx;
+        st = base_state();
+        if (chance(60)) begin
+          st.blend_enable = 1;
+          st.src_factor = random_range(0, 10);
+          st.dst_factor = random_range(0, 10);
+        end else if (chance(50)) begin
+          st.depth_func = FUNC_NEVER;
+          st.zfail_op = OP_INCR_WRAP;
+        end
+        fx = 8 * random_range(0, 7);
+        t = box_triangle(fx, fx + 1 + 8 * random_range(0, 1), 12, 13, st);
+        t = random_color(t, 4096 * 16);
+        send_triangle(t);
+      end
+      wait_idle("hazard.blend_after_failing_quad_drains");
+      check_counters("hazard");
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "hazard.image");
+    endtask
+
+    // Registers, and clear, load and resolve with backpressure and error responses
+    task test_bin();
+      logic [31:0] value;
+      logic [31:0] value_before;
+      logic [31:0] status;
+      logic [11:0] unmapped [8];
+      logic [11:0] read_only [10];
+      longint old_color_base;
+      longint old_color_pitch;
+      longint old_depth_base;
+      longint old_depth_pitch;
+
+      // Read-write registers and their reserved bits
+      note("bin: register map");
+      reg_write(REG_COLOR_BASE_LO, 32'hFFFF_FFFF);
+      reg_write(REG_DEPTH_BASE_LO, 32'hFFFF_FFFF);
+      reg_write(REG_COLOR_BASE_HI, 32'hFFFF_FFFF);
+      reg_write(REG_DEPTH_BASE_HI, 32'hFFFF_FFFF);
+      reg_write(REG_COLOR_PITCH, 32'hFFFF_FFFF);
+      reg_write(REG_DEPTH_PITCH, 32'hFFFF_FFFF);
+      reg_write(REG_CLEAR_COLOR, 32'hFFFF_FFFF);
+      reg_write(REG_CLEAR_DEPTH, 32'hFFFF_FFFF);
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+      expect_register(REG_COLOR_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_FF00, "reg.base_low_bits_read_zero");
+      expect_register(REG_DEPTH_BASE_LO, 32'hFFFF_FFFF, 32'hFFFF_FF00, "reg.base_low_bits_read_zero");
+      expect_register(REG_COLOR_BASE_HI, 32'h0000_00FF, 32'h0000_00FF, "reg.read_back");
+      expect_register(REG_DEPTH_BASE_HI, 32'h0000_00FF, 32'h0000_00FF, "reg.read_back");
+      expect_register(REG_COLOR_PITCH, 32'hFFFF_FFFF, 32'h00FF_FF00, "reg.pitch_other_bits_read_zero");
+      expect_register(REG_DEPTH_PITCH, 32'hFFFF_FFFF, 32'h00FF_FF00, "reg.pitch_other_bits_read_zero");
+      expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
+      expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
+      expect_register(REG_IRQ_ENABLE, 32'h0000_0007, 32'h0000_0007, "reg.read_back");
+      for (int i = 0; i < 4; i++) begin
+        logic [31:0] pattern;
+        pattern = random32();
+        reg_write(REG_COLOR_BASE_LO, pattern);
+        reg_write(REG_DEPTH_PITCH, ~pattern);
+        reg_write(REG_CLEAR_DEPTH, pattern ^ 32'h1234_5678);
+        expect_register(REG_COLOR_BASE_LO, 32'hFFFF_FFFF, pattern & 32'hFFFF_FF00, "reg.base_low_bits_read_zero");
+        expect_register(REG_DEPTH_PITCH, 32'hFFFF_FFFF, ~pattern & 32'h00FF_FF00, "reg.pitch_other_bits_read_zero");
+        expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, pattern ^ 32'h1234_5678, "reg.read_back");
+      end
+      expect_register(REG_PERF_CLEAR, 32'hFFFF_FFFF, 32'h0, "reg.perf_clear_reads_zero");
+
+      // Address bits 1:0 are ignored
+      reg_write(12'h02B, 32'hA5C3_0F96);
+      expect_register(12'h029, 32'hFFFF_FFFF, 32'hA5C3_0F96, "reg.low_address_bits_ignored");
+      expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'hA5C3_0F96, "reg.low_address_bits_ignored");
+
+      // Reads and writes proceed side by side
+      for (int i = 0; i < 6; i++) begin
+        logic [31:0] pattern;
+        logic [31:0] id;
+        pattern = random32();
+        fork
+          reg_write(REG_CLEAR_DEPTH, pattern);
+          begin
+            reg_read(REG_ID, id);
+            check(id[31:16] == 16'h5241, "reg.read_beside_write", $sformatf("ID reads %h beside a write", id));
+          end
+        join
+        expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, pattern, "reg.read_back");
+      end
+
+      // Unmapped addresses answer SLVERR and change nothing
+      unmapped = '{12'h004, 12'h008, 12'h00C, 12'h064, 12'h068, 12'h100, 12'h7FC, 12'hFFC};
+      for (int i = 0; i < 8; i++) begin
+        reg_read(unmapped[i], value, RESP_SLVERR, "reg.unmapped_read_slverr");
+        reg_write(unmapped[i], 32'h0000_0031, RESP_SLVERR, "reg.unmapped_write_slverr");
+      end
+      expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'hA5C3_0F96, "reg.unmapped_write_no_effect");
+      expect_register(REG_STATUS, 32'h0000_0001, 32'h0, "reg.unmapped_write_no_effect");
+
+      // Read-only registers answer OKAY and keep their value
+      read_only = '{REG_ID, REG_STATUS, REG_TRIANGLES, REG_DROP_COUNT, REG_FRAGMENTS, REG_QUADS, REG_WRITE_SPAN,
+                    REG_BUSY_CYCLES, REG_STALL_CYCLES, REG_RESOLVE_CYCLES};
+      for (int i = 0; i < 10; i++) begin
+        reg_read(read_only[i], value_before);
+        reg_write(read_only[i], ~value_before, RESP_OKAY, "reg.read_only_write_okay");
+        if (read_only[i] != REG_BUSY_CYCLES)
+          expect_register(read_only[i], 32'hFFFF_FFFF, value_before, "reg.read_only_write_no_effect");
+      end
+
+      // Interrupt pin and masks
+      note("bin: interrupt and empty commands");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      run_command(OP_CLEAR, 0, 0);
+      issue_command(0, 1, 1);
+      wait_cycles(16);
+      expect_register(REG_STATUS, 32'h7, 32'h0, "cmd.empty_command_ends_at_once");
+      expect_register(REG_IRQ_STATUS, 32'h7, 32'h1, "cmd.empty_command_sets_done");
+      check(!vif.cfg_irq, "irq.pin_masked", "cfg_irq high with IRQ_ENABLE 0");
+      reg_write(REG_IRQ_ENABLE, 32'h2);
+      wait_cycles(8);
+      check(!vif.cfg_irq, "irq.pin_masked", "cfg_irq high for done with only error enabled");
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      wait_cycles(8);
+      check(vif.cfg_irq, "irq.pin_follows_status", "cfg_irq low with done set and enabled");
+      reg_write(REG_IRQ_STATUS, 32'h1);
+      wait_cycles(8);
+      check(!vif.cfg_irq, "irq.pin_follows_status", "cfg_irq high after done was cleared");
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+
+      // Load and resolve through a slow L2
+      note("bin: load and resolve with backpressure");
+      program_random_surfaces();
+      l2.aw_ready_percent = 60;
+      l2.w_ready_percent = 70;
+      l2.ar_ready_percent = 60;
+      l2.r_valid_percent = 70;
+      l2.b_latency_min = 3;
+      l2.b_latency_max = 30;
+      l2.r_latency_min = 3;
+      l2.r_latency_max = 30;
+      run_command(OP_LOAD, 1, 1);
+      old_color_base = color_base;
+      old_color_pitch = color_pitch;
+      old_depth_base = depth_base;
+      old_depth_pitch = depth_pitch;
+      program_random_surfaces();
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "bin.load_then_resolve");
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      l2.ar_ready_percent = 100;
+      l2.r_valid_percent = 100;
+      l2.b_latency_max = 6;
+      l2.r_latency_max = 8;
+
+      // Clear depth alone, then resolve colour with failed and EXOKAY write responses
+      note("bin: clear depth alone, resolve colour with error responses");
+      set_clear_values(random32(), random32());
+      run_command(OP_CLEAR, 1, 0);
+      l2.b_error_percent = 25;
+      l2.exokay_percent = 30;
+      run_command(OP_RESOLVE, 0, 1, 1);
+      check(command_errors > 0, "bench.error_injected", "no write error was sent");
+      compare_surfaces(0, 1, "bin.clear_depth_alone");
+      expect_register(REG_STATUS, 32'h2, 32'h2, "status.error_reports_failed_response");
+      l2.b_error_percent = 0;
+
+      // Load depth with failed read responses, whose data still counts, then clear colour alone
+      note("bin: load depth with error responses, clear colour alone");
+      program_surfaces(old_color_base, old_color_pitch, old_depth_base, old_depth_pitch);
+      l2.r_error_percent = 30;
+      run_command(OP_LOAD, 1, 0, 1);
+      check(command_errors > 0, "bench.error_injected", "no read error was sent");
+      l2.r_error_percent = 0;
+      set_clear_values(random32(), random32());
+      run_command(OP_CLEAR, 0, 1);
+
+      // EXOKAY is a success, and the next command clears STATUS.error
+      program_random_surfaces();
+      l2.exokay_percent = 100;
+      clear_counters();
+      run_command(OP_RESOLVE, 1, 1);
+      l2.exokay_percent = 0;
+      compare_surfaces(1, 1, "bin.clear_color_alone");
+      check_counters("bin");
+
+      // PERF_CLEAR with bit 0 low clears nothing
+      reg_write(REG_PERF_CLEAR, 32'hFFFF_FFFE);
+      expect_register(REG_RESOLVE_CYCLES, 32'hFFFF_FFFF, 32'(shadow_resolve_cycles),
+                      "counter.perf_clear_needs_bit_0");
+
+      // A command written while one runs answers SLVERR and changes nothing
+      note("bin: commands written while busy");
+      l2.aw_ready_percent = 70;
+      l2.w_ready_percent = 70;
+      issue_command(OP_RESOLVE, 1, 0);
+      wait_cycles(30);
+      issue_command(OP_LOAD, 0, 1, RESP_SLVERR, "cmd.write_while_busy_slverr");
+      expect_register(REG_COMMAND, 32'h33, 32'h13, "cmd.write_while_busy_no_effect");
+      issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "cmd.write_while_busy_slverr");
+      wait_not_busy("cmd.completes", status);
+      check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the last response");
+      compare_surfaces(1, 0, "bin.resolve_during_refused_commands");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+    endtask
+
+    // Commands written while triangles stream, at every beat phase
+    task test_streamcmd();
+      int phase_seen [3];
+      logic [31:0] status;
+      phase_seen = '{0, 0, 0};
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      stream_enable = 1;
+      fork
+        stream_sender();
+      join_none
+      for (int i = 0; i < 9 || ((phase_seen[0] == 0 || phase_seen[1] == 0 || phase_seen[2] == 0) && i < 18);
+           i++) begin
+        int op;
+        bit depth_select;
+        bit color_select;
+        int phase;
+        for (int j = 0; j < 40; j++) begin
+          draw_state_t st;
+          triangle_t t;
+          int qx;
+          int qy;
+          st = base_state();
+          if (chance(50)) begin
+            st.depth_func = FUNC_LESS;
+            st.depth_write = 1;
+          end
+          st.zpass_op = OP_INCR_WRAP;
+          qx = random_range(0, 30);
+          qy = random_range(0, 22);
+          t = box_triangle(2 * qx, 2 * qx + random_range(1, 3), 2 * qy, 2 * qy + random_range(1, 3), st);
+          t = random_depth(t, 24'h80_0000, 1 << 22, 0);
+          t = random_color(t, 4096 * 8);
+          stream_queue.push_back(t);
+        end
+        wait_cycles(12 + i);
+        case (i % 6)
+          0: begin op = OP_RESOLVE; depth_select = 0; color_select = 1; end
+          1: begin op = OP_CLEAR; depth_select = 0; color_select = 1; end
+          2: begin op = OP_LOAD; depth_select = 1; color_select = 0; end
+          3: begin op = OP_RESOLVE; depth_select = 1; color_select = 0; end
+          4: begin op = OP_CLEAR; depth_select = 1; color_select = 1; end
+          default: begin op = OP_LOAD; depth_select = 0; color_select = 1; end
+        endcase
+        if (op == OP_CLEAR)
+          set_clear_values(chance(50) ? 32'h00FF_FFFF : random32(), random32());
+
+        // Hold the sender inside a triangle now and then, so that the command waits for its last beat
+        if (i % 4 == 3) begin
+          stream_pause_beats = 1 + (i / 4) % 2;
+          stream_pause_cycles = 80;
+        end
+        issue_command(op, depth_select, color_select);
+        phase = command_write_phase;
+        phase_seen[phase]++;
+        note($sformatf("streamcmd: command %0d written at beat phase %0d", i, phase));
+        if (i == 5)
+          issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "handshake.command_while_busy_slverr");
+        wait_not_busy("streamcmd.command_completes", status);
+        check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        if (op == OP_RESOLVE)
+          compare_surfaces(depth_select, color_select, "streamcmd.snapshot_at_boundary");
+      end
+      stream_enable = 0;
+      wait (!stream_running);
+      for (int p = 0; p < 3; p++)
+        check(phase_seen[p] > 0, "streamcmd.every_beat_phase", $sformatf("no command written at beat phase %0d", p));
+      wait_idle("streamcmd.drains");
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "streamcmd.image");
+    endtask
+
+    // Small triangles against the port's rate of one every three cycles
+    task test_throughput();
+      real rate;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      for (int pass = 0; pass < 3; pass++) begin
+        int count;
+        clear_counters();
+        first_beat_cycle = -1;
+        count = (pass == 0) ? 240 : 120;
+        case (pass)
+          0: note($sformatf("throughput: %0d one-quad triangles over the bin", count));
+          1: note($sformatf("throughput: %0d one-quad triangles in one tile", count));
+          default: note($sformatf("throughput: %0d triangles that cover nothing", count));
+        endcase
+        for (int i = 0; i < count; i++) begin
+          draw_state_t st;
+          triangle_t t;
+          int qx;
+          int qy;
+          st = base_state();
+          st.zpass_op = OP_INCR_WRAP;
+          if (pass == 0) begin
+            qx = random_range(0, 31);
+            qy = random_range(0, 23);
+          end else begin
+            qx = 4 * random_range(0, 7);
+            qy = 3 * random_range(0, 7);
+          end
+          t = box_triangle(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, st);
+          if (pass == 2) begin
+            if (i % 2 == 0)
+              t.state.xmin = 2 * qx + 2;
+            else
+              t.edges[1] = make_edge(0, 0, -1);
+          end
+          t = random_color(t, 4096 * 8);
+          send_triangle(t);
+        end
+        wait_cycles(1);
+        rate = real'(count) / real'(last_beat_cycle - first_beat_cycle + 1);
+        if (pass == 0)
+          $display("FIGURE triangles_per_cycle %0.3f", rate);
+        else if (pass == 1)
+          $display("FIGURE one_tile_triangles_per_cycle %0.3f", rate);
+        else
+          $display("FIGURE empty_triangles_per_cycle %0.3f", rate);
+        check(rate >= 0.95 / 3.0, "throughput.triangle_rate",
+              $sformatf("%0.3f triangles a cycle against the port's 0.333", rate));
+        wait_idle("throughput.drains");
+        check_counters("throughput");
+      end
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "throughput.image");
+    endtask
+
+    // Hold the core in reset for some cycles, starting at a core edge
+    longint core_release_cycle = 0;
+
+    task pulse_core_reset(int length);
+      note($sformatf("core reset for %0d cycles", length));
+      vif.rst_n <= 0;
+      wait_cycles(length);
+      vif.rst_n <= 1;
+      core_release_cycle = vif.cycle + 1;
+    endtask
+
+    // Core reset alone in mid-triangle and mid-command
+    task test_core_reset();
+      logic [31:0] status;
+      int delay;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      for (int i = 0; i < 6; i++) begin
+        triangle_t t;
+        t = random_triangle(14, random_state());
+        t.state.ymin = 0;
+        t.state.ymax = 15;
+        send_triangle(random_color(random_depth(t, 24'h80_0000, 1 << 22, 4096), 4096 * 8));
+      end
+      wait_idle("reset.drains");
+
+      // Cut a triangle after one and after two beats, with the sender holding the next beat
+      for (int beats = 1; beats <= 2; beats++) begin
+        triangle_t cut;
+        logic [767:0] word;
+        cut = box_triangle(0, 63, 16, 31, base_state());
+        cut = flat_color(cut, 32'hDEAD_BEEF);
+        word = cut;
+        for (int b = 0; b < beats; b++)
+          send_transfer(word[256*b +: 256], 0, 0);
+
+        // Offer the next beat once the port is in reset, and hold it until taken
+        fork
+          pulse_core_reset(30);
+          begin
+            wait_cycles(1);
+            send_transfer(word[256*beats +: 256], beats == 2, 0);
+          end
+          begin
+            wait_cycles(2);
+            issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "reset.command_in_core_reset_slverr");
+            expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, clear_depth_value, "reset.core_keeps_registers");
+          end
+        join
+        wait_cycles(1);
+        delay = int'(last_beat_cycle - core_release_cycle);
+        note($sformatf("beat offered through the core reset taken %0d cycles after it ended", delay));
+        check(delay <= READY_RISE_LIMIT, "reset.core_access_after_reset",
+              $sformatf("the held beat was taken %0d cycles after the core reset ended", delay));
+        wait_cycles(COMMAND_GUARD_CYCLES);
+        for (int b = beats + 1; b < 3; b++)
+          send_transfer(word[256*b +: 256], b == 2, 0);
+        for (int i = 0; i < 3; i++) begin
+          triangle_t t;
+          draw_state_t st;
+          st = base_state();
+          st.depth_write = 1;
+          st.zpass_op = OP_INCR_WRAP;
+          t = random_triangle(16, st);
+          t.state.ymin = 16;
+          t.state.ymax = 31;
+          send_triangle(random_color(random_depth(t, 24'h80_0000, 1 << 22, 4096), 4096 * 8));
+        end
+        wait_idle("reset.drains");
+        check_counters($sformatf("after a core reset at beat %0d", beats), 0);
+        check(shadow_drops == 1 && shadow_triangles == 3, "framing.after_core_reset",
+              $sformatf("bench counted %0d drops and %0d triangles", shadow_drops, shadow_triangles));
+      end
+
+      // Cut triangles in flight, then clear
+      note("reset: core reset with triangles in flight");
+      for (int i = 0; i < 6; i++) begin
+        triangle_t t;
+        t = random_triangle(20, random_state());
+        t.state.ymin = 32;
+        t.state.ymax = 47;
+        send_triangle(random_color(random_depth(t, 24'h80_0000, 1 << 22, 4096), 4096 * 8));
+      end
+      pulse_core_reset(8);
+      issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "reset.command_guard_after_core_reset");
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      run_command(OP_CLEAR, 1, 1);
+
+      // Command pending behind an unfinished triangle
+      note("reset: core reset with a command pending");
+      begin
+        triangle_t t;
+        logic [767:0] word;
+        t = flat_color(box_triangle(8, 40, 16, 40, base_state()), 32'h1234_5678);
+        word = t;
+        send_transfer(word[255:0], 0, 0);
+        send_transfer(word[511:256], 0, 0);
+        set_clear_values(32'h0012_3456, 32'h8765_4321);
+        issue_command(OP_CLEAR, 1, 1);
+        expect_register(REG_STATUS, 32'h1, 32'h1, "status.busy_after_command_write");
+        wait_cycles(40);
+        check(command_state == COMMAND_WAITING, "cmd.waits_for_triangle_boundary", "the clear did not wait");
+        pulse_core_reset(10);
+        wait_cycles(COMMAND_GUARD_CYCLES);
+        reg_read(REG_STATUS, status);
+        check(status[2:0] == 3'b100, "handshake.core_reset_aborts_pending_command", $sformatf("STATUS %h", status));
+        expect_register(REG_IRQ_STATUS, 32'h4, 32'h4, "irq.aborted_on_core_reset");
+        check(vif.cfg_irq, "irq.pin_follows_status", "cfg_irq low with aborted set and enabled");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+        send_transfer(word[767:512], 1, 0);
+        wait_idle("reset.drains");
+        check(shadow_drops == 1, "framing.after_core_reset", "the rest of the cut triangle was not dropped");
+        check_counters("after a core reset with a command pending", 0);
+      end
+
+      // Command running
+      note("reset: core reset with a resolve running");
+      l2.aw_ready_percent = 30;
+      l2.w_ready_percent = 40;
+      issue_command(OP_RESOLVE, 1, 1);
+      wait (l2.w_beats >= 100);
+      pulse_core_reset(10);
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      reg_read(REG_STATUS, status);
+      check(status[2:0] == 3'b100, "handshake.core_reset_aborts_running_command", $sformatf("STATUS %h", status));
+      expect_register(REG_IRQ_STATUS, 32'h5, 32'h4, "irq.aborted_on_core_reset");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "reset.resolve_after_core_reset");
+
+      // Load cut short, then loaded again
+      note("reset: core reset with a load running");
+      l2.r_valid_percent = 30;
+      issue_command(OP_LOAD, 0, 1);
+      wait (commands_started > 0 && command_state == COMMAND_RUNNING && command_responses >= 10);
+      pulse_core_reset(8);
+      l2.r_valid_percent = 100;
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      expect_register(REG_STATUS, 32'h7, 32'h4, "handshake.core_reset_aborts_running_command");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      run_command(OP_LOAD, 0, 1);
+      for (int i = 0; i < 4; i++)
+        send_triangle(random_color(random_triangle(12, random_state()), 4096 * 8));
+      wait_idle("reset.drains");
+      program_random_surfaces();
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "reset.core_image");
+    endtask
+
+    // Hold the registers in reset for some register cycles, starting at a register edge
+    task pulse_register_reset(int length, bit check_silence);
+      note($sformatf("register reset for %0d register cycles", length));
+      @(posedge vif.reg_clk);
+      vif.reg_rst_n <= 0;
+      for (int i = 0; i < length; i++) begin
+        @(posedge vif.reg_clk);
+        if (check_silence && i >= 1) begin
+          check(!vif.cfg_awready && !vif.cfg_wready && !vif.cfg_arready, "reset.register_slave_silent",
+                $sformatf("awready %b wready %b arready %b in register reset", vif.cfg_awready, vif.cfg_wready,
+                          vif.cfg_arready));
+          check(!vif.cfg_irq, "reset.register_irq_low", "cfg_irq high in register reset");
+        check(!vif.cfg_bvalid && !vif.cfg_rvalid, "reset.register_slave_silent",
+              $sformatf("bvalid %b rvalid %b in register reset", vif.cfg_bvalid, vif.cfg_rvalid));
+        end
+      end
+      vif.reg_rst_n <= 1;
+      color_base = 0;
+      color_pitch = 0;
+      depth_base = 0;
+      depth_pitch = 0;
+      clear_color_value = 0;
+      clear_depth_value = 0;
+    endtask
+
+    // Read STATUS with the request offered in the first register cycle after the reset
+    task first_status_after_register_reset(output logic [31:0] status);
+      logic [1:0] response;
+      bit completed;
+      longint released;
+      wait (vif.reg_rst_n === 1'b1);
+      released = vif.cycle;
+      cfg.read(REG_STATUS, status, response, completed);
+      note($sformatf("first read after the register reset taken %0d register cycles after it ended",
+                     cfg.last_accept_delay));
+      check(completed && response == RESP_OKAY, "reset.register_access_after_reset", "the first read failed");
+      check(cfg.last_accept_delay <= READY_RISE_LIMIT / 2, "reset.register_access_after_reset",
+            $sformatf("cfg_arready rose %0d register cycles after the reset ended", cfg.last_accept_delay));
+    endtask
+
+    // Register reset alone in mid-command
+    task test_reg_reset();
+      logic [31:0] status;
+      longint old_color_base;
+      longint old_color_pitch;
+      longint old_depth_base;
+      longint old_depth_pitch;
+      program_random_surfaces();
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      for (int i = 0; i < 8; i++)
+        send_triangle(random_color(random_depth(random_triangle(16, random_state()), 24'h80_0000, 1 << 22, 4096),
+                                   4096 * 8));
+      wait_idle("reset.drains");
+
+      // Resolve running through a slow L2
+      note("reset: register reset with a resolve running");
+      old_color_base = color_base;
+      old_color_pitch = color_pitch;
+      l2.aw_ready_percent = 30;
+      l2.w_ready_percent = 40;
+      issue_command(OP_RESOLVE, 0, 1);
+      wait (l2.w_beats >= 64);
+      pulse_register_reset(8, 1);
+      first_status_after_register_reset(status);
+      check(status[0], "handshake.register_reset_keeps_running_command",
+            $sformatf("STATUS %h after the reset", status));
+      expect_register(REG_COLOR_BASE_LO, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_COLOR_BASE_HI, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_DEPTH_BASE_LO, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_DEPTH_BASE_HI, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_COLOR_PITCH, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_DEPTH_PITCH, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_COMMAND, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+      issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "handshake.command_while_busy_slverr");
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      wait_not_busy("handshake.register_reset_command_completes", status);
+      check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+      expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "handshake.register_reset_command_sets_done");
+      check(!vif.cfg_irq, "irq.pin_masked", "cfg_irq high with IRQ_ENABLE reset to 0");
+      compare_surfaces(0, 1, "handshake.register_reset_resolve_keeps_parameters", -1, -1, old_color_base,
+                       old_color_pitch);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+      program_random_surfaces();
+
+      // Clear pending behind an unfinished triangle
+      note("reset: register reset with a clear pending");
+      begin
+        triangle_t t;
+        logic [767:0] word;
+        t = flat_color(box_triangle(4, 50, 2, 44, base_state()), 32'h0F0F_0F0F);
+        word = t;
+        send_transfer(word[255:0], 0, 0);
+        set_clear_values(32'h0055_5555, 32'hC0FF_EE11);
+        issue_command(OP_CLEAR, 1, 1);
+        wait_cycles(20);
+        pulse_register_reset(9, 1);
+        first_status_after_register_reset(status);
+        check(status[0], "handshake.register_reset_keeps_pending_command",
+              $sformatf("STATUS %h after the reset", status));
+        expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'h0, "reset.register_defaults");
+        check(command_state == COMMAND_WAITING, "cmd.waits_for_triangle_boundary", "the clear did not wait");
+        send_transfer(word[511:256], 0, 0);
+        send_transfer(word[767:512], 1, 0);
+        wait_not_busy("handshake.register_reset_command_completes", status);
+        check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+        expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "handshake.register_reset_command_sets_done");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+      end
+
+      // Register reset in the cycle after the command's write response
+      note("reset: register reset right after a command write");
+      program_random_surfaces();
+      old_depth_base = depth_base;
+      old_depth_pitch = depth_pitch;
+      issue_command(OP_RESOLVE, 1, 0);
+      vif.reg_rst_n <= 0;
+      repeat (8) @(posedge vif.reg_clk);
+      vif.reg_rst_n <= 1;
+      color_base = 0;
+      depth_base = 0;
+      color_pitch = 0;
+      depth_pitch = 0;
+      clear_color_value = 0;
+      clear_depth_value = 0;
+      first_status_after_register_reset(status);
+      check(status[0], "handshake.register_reset_keeps_new_command", $sformatf("STATUS %h after the reset", status));
+      wait_not_busy("handshake.register_reset_command_completes", status);
+      check(command_state == COMMAND_IDLE && commands_ended > 0, "cmd.busy_until_end",
+            "STATUS.busy fell before the command ended");
+      expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "handshake.register_reset_command_sets_done");
+      compare_surfaces(1, 0, "handshake.register_reset_resolve_keeps_parameters", old_depth_base, old_depth_pitch);
+      reg_write(REG_IRQ_STATUS, 32'h7);
+      reg_write(REG_IRQ_ENABLE, 32'h7);
+
+      // Drawing goes on after the register resets
+      for (int i = 0; i < 6; i++)
+        send_triangle(random_color(random_triangle(16, random_state()), 4096 * 8));
+      wait_idle("reset.drains");
+      program_random_surfaces();
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "reset.register_image");
+    endtask
+
+    // Framing by prim_last and prim_abort
+    task test_framing();
+      logic [31:0] status;
+      program_random_surfaces();
+      set_clear_values(32'h0000_0000, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 1);
+      clear_counters();
+      for (int i = 0; i < 16; i++) begin
+        triangle_t t;
+        logic [767:0] word;
+        draw_state_t st;
+        st = base_state();
+        st.zpass_op = OP_INCR_WRAP;
+        st.blend_enable = 1;
+        st.dst_factor = FACTOR_ONE;
+        t = random_color(random_triangle(30, st), 4096 * 4);
+        word = t;
+        case (i)
+          0: begin
+            note("framing: sender reset after one beat, then abort");
+            send_transfer(word[255:0], 0, 0);
+            send_abort();
+          end
+          1: begin
+            note("framing: sender reset after two beats, then abort");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 0, 0);
+            send_abort();
+          end
+          2: begin
+            note("framing: abort with no beat pending");
+            send_abort();
+            send_abort();
+          end
+          3: begin
+            note("framing: two beats with prim_last");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 1, 0);
+          end
+          4: begin
+            note("framing: one beat with prim_last");
+            send_transfer(word[255:0], 1, 0);
+          end
+          5: begin
+            note("framing: four beats before prim_last");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 0, 0);
+            send_transfer(word[767:512], 0, 0);
+            send_transfer(word[767:512], 1, 0);
+          end
+          6: begin
+            note("framing: five beats before prim_last");
+            for (int b = 0; b < 4; b++)
+              send_transfer(word[256*(b % 3) +: 256], 0, 0);
+            send_transfer(word[767:512], 1, 0);
+          end
+          7: begin
+            note("framing: abort carrying prim_last after two beats");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 0, 0);
+            send_transfer(word[767:512], 1, 1);
+          end
+          8: begin
+            note("framing: three beats without prim_last, then abort");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 0, 0);
+            send_transfer(word[767:512], 0, 0);
+            send_abort();
+          end
+          9: begin
+            note("framing: sender reset after one beat, abort, then a clear");
+            send_transfer(word[255:0], 0, 0);
+            send_abort();
+            wait_idle("framing.drains");
+            check_counters("framing");
+            set_clear_values(32'h0000_0000, 32'h0102_0304);
+            run_command(OP_CLEAR, 0, 1);
+          end
+          10: begin
+            note("framing: command pending mid-triangle, then abort");
+            send_transfer(word[255:0], 0, 0);
+            send_transfer(word[511:256], 0, 0);
+            set_clear_values(32'h0000_0000, 32'h0A0B_0C0D);
+            issue_command(OP_CLEAR, 0, 1);
+            wait_cycles(30);
+            check(command_state == COMMAND_WAITING, "cmd.waits_for_triangle_boundary", "the clear did not wait");
+            send_abort();
+            wait_not_busy("framing.abort_gives_boundary", status);
+            check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+            reg_write(REG_IRQ_STATUS, 32'h7);
+          end
+          default: begin
+            send_triangle(t);
+          end
+        endcase
+        if (i != 9 && i != 10 && i != 2)
+          send_triangle(random_color(random_triangle(30, st), 4096 * 4));
+      end
+      wait_idle("framing.drains");
+      check_counters("framing");
+      check(shadow_drops == 10 && shadow_triangles == 18, "framing.bench_framing_count",
+            $sformatf("bench counted %0d drops and %0d triangles, the test sent 10 and 18", shadow_drops,
+                      shadow_triangles));
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "framing.image");
+    endtask
+
+    function new(virtual raster_bench_if bench_vif);
+      vif = bench_vif;
+      model = new();
+      l2 = new(bench_vif);
+      cfg = new(bench_vif);
+    endfunction
+
+    // Choose and run the test
+    task run();
+      int seed;
+      seed = 1;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("watchdog=%d", watchdog_cycles));
+      seed_random(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
+      fork
+        l2.run();
+        cfg.monitor();
+        monitor();
+      join_none
+      start_bench();
+      case (test_name)
+        "workload":   test_workload();
+        "diagonal":   test_diagonal();
+        "random":     test_random();
+        "functions":  test_functions();
+        "hazard":     test_hazard();
+        "bin":        test_bin();
+        "streamcmd":  test_streamcmd();
+        "throughput": test_throughput();
+        "core_reset": test_core_reset();
+        "reg_reset":  test_reg_reset();
+        "framing":    test_framing();
+        default:      check(0, "bench.known_test", $sformatf("no test named %s", test_name));
+      endcase
+      finish_bench();
+    endtask
+
+    // Watch the ports at every core edge
+    task monitor();
+      forever begin
+        @(posedge vif.clk);
+        observe_edge();
+      end
+    endtask
+
+  endclass
+
+  raster_bench bench;
+
+  initial begin
+    bench = new(bus);
+    bench.run();
+  end
+
+  // Stop a run that hangs
+  always @(posedge bus.clk) begin
+    if (bench != null && bus.cycle == bench.watchdog_cycles) begin
+      check(0, "bench.watchdog", $sformatf("run still going after %0d cycles", bench.watchdog_cycles));
+      bench.finish_bench();
+    end
+  end
+
+endmodule
