@@ -1,0 +1,159 @@
+# Tools, synthesis and equivalence
+
+# Other makefiles may use these variables:
+#   SYNTH, LAYOUT, SIMULATE, EQUIV       the four tools' commands
+#   LAYOUT_RUN                           runs an OpenROAD Tcl script in laypnr: $(LAYOUT_RUN) script.tcl
+#   OPENROAD_EXE                         laypnr's path, for the stock flow's make
+#   ASAP7_DIR, SLOW_LIBS, FAST_LIBS, TYPICAL_LIBS, SRAM_LIB, SRAM_LEF, CELL_LEFS
+#   TILE_RTL, TOP_RTL                    the RTL that each level synthesizes
+#   TILE_SDC, TILE_VIEWS_SDC, TOP_SDC    constraints (the views variant has no port drivers)
+#   TILE_NETLIST, TOP_NETLIST            synthesized netlists
+#   TILE_LIB_SLOW                        the tile's slow view, read by synth-top once it exists
+#   TILE_EQ_NETLIST                      the netlist that eqcheck-tile proves (default TILE_NETLIST)
+#   TOP_PARAMETERS                       parameter overrides of the top, as NUM_TILES=16 (none by default)
+# and the targets synth-tile, synth-top and eqcheck-tile.
+
+# Tools
+SYNTH      ?= gatesyn
+LAYOUT     ?= laypnr
+SIMULATE   ?= poppy
+EQUIV      ?= eqcheck
+THREADS    ?= 8
+LAYOUT_RUN  = $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_EXE := $(shell command -v $(LAYOUT))
+
+comma := ,
+space := $() $()
+
+# Kit
+ASAP7_DIR  ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIBS  = $(ASAP7_DIR)/lib/NLDM
+ASAP7_VTS   = RVT LVT SLVT
+asap7_corner = $(foreach vt,$(ASAP7_VTS),\
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(wildcard $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_*.lib.gz))
+SLOW_LIBS    = $(call asap7_corner,SS)
+FAST_LIBS    = $(call asap7_corner,FF)
+TYPICAL_LIBS = $(call asap7_corner,TT)
+SRAM_LIB     = $(ASAP7_LIBS)/fakeregfile_64x64.lib
+SRAM_LEF     = $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+CELL_LEFS    = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Design
+TILE_RTL       = $(sort $(wildcard rtl/tile/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+TOP_RTL        = $(sort $(wildcard rtl/top/*.sv)) $(TILE_RTL)
+TILE_SDC       = constraints/raster_tile.sdc
+TILE_VIEWS_SDC = constraints/raster_tile_views.sdc
+TOP_SDC        = constraints/raster_partition.sdc
+TILE_LIB_SLOW ?= build/raster_tile/abstract/raster_tile.lib
+
+# Synthesis settings
+# Flip-flops are limited to DFFHQN, whose SDFH twins replace them when the chains are inserted.
+SYNTH_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* ICGx*DC_*
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_R
+SYNTH_EFFORT     = high
+TOP_PARAMETERS   =
+
+export SYNTH_LIBS       = $(SLOW_LIBS)
+export SYNTH_LEFS       = $(CELL_LEFS)
+export SYNTH_RC         = $(ASAP7_DIR)/setRC.tcl
+export SYNTH_THREADS    = $(THREADS)
+export SYNTH_DONT_USE
+export SYNTH_CLOCK_GATE
+export SYNTH_EFFORT
+
+# Record a build's inputs by content
+# The file is rewritten only when a hash or a setting changes, so a touched but unchanged source rebuilds nothing.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) $(SYNTH_LIBS); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Tile synthesis
+TILE_SYNTH_DIR = build/raster_tile/synth
+TILE_NETLIST   = $(TILE_SYNTH_DIR)/raster_tile.v
+SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT)
+
+.PHONY: synth-tile synth-top eqcheck-tile
+FORCE:
+synth-tile: $(TILE_NETLIST)
+
+$(TILE_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call record_inputs,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTH_SETTINGS))
+
+$(TILE_NETLIST): export SYNTH_TOP = raster_tile
+$(TILE_NETLIST): export SYNTH_OUT = $(TILE_SYNTH_DIR)
+$(TILE_NETLIST): export SYNTH_SDC = $(TILE_SDC)
+$(TILE_NETLIST): export SYNTH_RTL = $(TILE_RTL)
+$(TILE_NETLIST): export SYNTH_MACRO_LIBS =
+$(TILE_NETLIST): export SYNTH_BLACKBOXES =
+$(TILE_NETLIST): export SYNTH_PARAMETERS =
+$(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.sha256
+	@echo "synth-tile: gatesyn on $(words $(TILE_RTL)) files, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001\|ERROR\|^synth: .* done" $(@D)/synth.log
+
+# Top synthesis
+# The tile is a black box until its layout gives a slow view, which then times its pins.
+TOP_SYNTH_DIR = build/raster_partition/synth
+TOP_NETLIST   = $(TOP_SYNTH_DIR)/raster_partition.v
+TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_LIB_SLOW))
+
+synth-top: $(TOP_NETLIST)
+
+$(TOP_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl,$(SYNTH_SETTINGS) $(TOP_PARAMETERS))
+
+$(TOP_NETLIST): export SYNTH_TOP = raster_partition
+$(TOP_NETLIST): export SYNTH_OUT = $(TOP_SYNTH_DIR)
+$(TOP_NETLIST): export SYNTH_SDC = $(TOP_SDC)
+$(TOP_NETLIST): export SYNTH_RTL = $(TOP_RTL)
+$(TOP_NETLIST): export SYNTH_MACRO_LIBS = $(TOP_MACRO_LIBS)
+$(TOP_NETLIST): export SYNTH_LEFS = $(CELL_LEFS) $(SRAM_LEF)
+$(TOP_NETLIST): export SYNTH_BLACKBOXES = raster_tile
+$(TOP_NETLIST): export SYNTH_PARAMETERS = $(TOP_PARAMETERS)
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
+	@echo "synth-top: gatesyn on $(words $(TOP_RTL)) files, log in $(@D)/synth.log"
+	@rm -f $@
+	@$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001\|ERROR\|^synth: .* done" $(@D)/synth.log
+
+# Tile equivalence
+# eqcheck refuses inputs in its working folder and paths through a link, so it runs in the real folder with
+# its inputs in in/. Scan outputs come off both designs, and scan_en is held low.
+TILE_EQ_DIR     = build/raster_tile/eqcheck
+TILE_EQ_NETLIST ?= $(TILE_NETLIST)
+
+eqcheck-tile: $(TILE_EQ_DIR)/passed
+
+$(TILE_EQ_DIR)/inputs.sha256: FORCE $(TILE_NETLIST)
+	$(call record_inputs,$(TILE_RTL) $(TILE_EQ_NETLIST) tools/eqcheck_tile.yaml,$(TILE_EQ_NETLIST))
+
+$(TILE_EQ_DIR)/passed: $(TILE_EQ_DIR)/inputs.sha256 $(TILE_NETLIST)
+	@echo "eqcheck-tile: $(TILE_EQ_NETLIST) against the RTL, log in $(@D)/eqcheck.log"
+	@rm -rf $(@D)/in $(@D)/report.json $@
+	@mkdir -p $(@D)/in
+	@$(SYNTH) ref --top raster_tile $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  --unit-per-file --ignore-assertions --findings $(@D)/in/reference.findings \
+	  -o $(@D)/in/reference.v $(TILE_RTL) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
+	@perl -0pe 's/(module\s+raster_tile\s*\([^;]*?),\s*scan_out\b/$$1/; s/\boutput(\s+\[\d+:\d+\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
+	  $(TILE_EQ_NETLIST) > $(@D)/in/netlist.v
+	@cp -r $(TILE_SYNTH_DIR)/hints $(@D)/in/hints
+	@sed 's|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]|' tools/eqcheck_tile.yaml > $(@D)/job.yaml
+	@cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  grep -h "Verdict" eqcheck.log; \
+	  if [ $$status -eq 0 ]; then grep -h "Verdict" eqcheck.log > passed; else echo "eqcheck-tile: exit $$status, not proved"; exit 1; fi
+
+# Tool presence, for CI
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(LAYOUT) $(SIMULATE) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "check-tools: $(SYNTH) $(LAYOUT) $(SIMULATE) $(EQUIV) found"
