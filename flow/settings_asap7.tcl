@@ -1,0 +1,59 @@
+# ASAP7 kit settings
+
+set kit_dir $::env(PLATFORM_DIR)
+
+# Technology and cell views
+set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
+set kit_vts {R L SL}
+set kit_cell_lefs {}
+foreach vt $kit_vts {
+  lappend kit_cell_lefs $kit_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set kit_sram_lef $kit_dir/lef/fakeregfile_64x64.lef
+
+# Slow corner Liberty, 0.63 V and 100 C
+set kit_slow_libs {}
+foreach vt $kit_vts {
+  foreach family {AO_ OA_ SIMPLE_ INVBUF_} {
+    lappend kit_slow_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_SS_nldm_*.lib.gz]
+  }
+  lappend kit_slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+set kit_sram_lib $kit_dir/lib/NLDM/fakeregfile_64x64.lib
+
+# Rows and taps
+set kit_site asap7sc7p5t
+set kit_row_height 0.27
+set kit_tap_cell TAPCELL_ASAP7_75t_R
+
+# Placement grid of a block: eight sites, also a whole number of M5 and M3 tracks
+set kit_block_grid 0.432
+
+# Routing tracks by layer: x offset, x pitch, y offset, y pitch
+set kit_tracks {
+  M1 {0.009 0.036 0.009 0.036}
+  M3 {0.009 0.036 0.009 0.036}
+  M4 {0.009 0.036 0.012 0.048}
+  M5 {0.012 0.048 0.012 0.048}
+  M6 {0.012 0.048 0.016 0.064}
+  M7 {0.016 0.064 0.016 0.064}
+  M8 {0.116 0.080 0.116 0.080}
+  M9 {0.116 0.080 0.116 0.080}
+}
+
+# M2 tracks repeat with the rows: six between the rails and one on each rail
+set kit_m2_x_tracks {0.009 0.036}
+set kit_m2_row_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
+
+# Cells that repair never inserts
+set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQNx1_*}
+
+# Scan twins of the plain flops: D, CLK and QN keep their nets
+set kit_scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1
+  DFFLQNx2 SDFLx2
+  DFFLQNx3 SDFLx3
+}

@@ -1,0 +1,50 @@
+# Raster partition layout settings
+
+# Floorplan
+set tile_master raster_tile
+set sram_master fakeregfile_64x64
+set west_strip 20.0
+set east_strip 4.32
+set tile_channel 8.64
+set max_tile_channel 10.0
+set pair_channel 6.912
+set pair_gap 3.456
+set north_margin 1.08
+set min_band 15.12
+set top_utilization 0.5
+set macro_halo 1.08
+set tap_distance 20.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set max_signal_layer M7
+
+# Pins
+set pin_order_file flow/raster_partition.pins
+
+# Power grid: rails, M5 to M7 straps that reach the rails, the tiles and the SRAMs,
+# and an M8 and M9 mesh that carries the supply from the bumps
+set rail_width 0.018
+set power_straps {
+  M5 {0.12 0.216 10.8 2.7}
+  M6 {0.288 0.32 10.8 2.7}
+  M7 {0.544 0.64 21.6 5.4}
+  M8 {1.6 2.4 8.0 2.0}
+  M9 {1.6 2.4 8.0 2.0}
+}
+set sram_strap {M5 0.12 0.216 2.088 0.6}
+
+# Package bumps: one grid for each rail, each bump a square pad on M9
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_origins {VDD {25.0 25.0} VSS {50.0 50.0}}
+set source_step 4.0
+
+# Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]; chains
+# 0 to 15 run through the tile row, and the last tile's outputs reach the ports
+set scan_chains {clk {16 18} reg_clk {19 19}}
+set tile_scan_chains {0 15}
+set lockup_latch DLLx1_ASAP7_75t_R
+
+# Placement
+set place_density 0.6
+set max_wire_length 150

@@ -1,0 +1,30 @@
+# Raster tile layout settings
+
+# Floorplan
+set core_utilization 0.58
+set core_aspect [expr {118.0 / 73.0}]
+set core_margin_x 0.432
+set core_margin_y 0.54
+set tap_distance 20.0
+set signal_layers M2-M5
+set clock_layers M4-M5
+set max_signal_layer M5
+
+# Pins
+set pin_order_file flow/raster_tile.pins
+
+# Power grid: M1 and M2 rails, M5 straps that are also the supply pins
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.216
+set strap_pitch 2.592
+set strap_offset 0.648
+
+# Placement
+set place_density 0.66
+set max_wire_length 150
+
+# Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]
+set scan_chains {clk {0 15}}
+set lockup_latch DLLx1_ASAP7_75t_R
