@@ -1,0 +1,46 @@
+# Raster partition build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+TILE_CONFIG = signoff/raster_tile.toml
+TOP_CONFIG = signoff/raster_partition.toml
+
+.PHONY: help ci ci-function ci-flow ci-early ci-checks signoff
+
+help:
+	@echo "make ci          checks that run at every landing (the README's test command)"
+	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make model       the ordering and hand-over models"
+	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, eqcheck-tile: single stages"
+
+# Continuous integration
+ci: ci-function ci-flow ci-early ci-checks
+	@echo "ci: all checks passed"
+
+# Run the specification's lock, the design files and the bench at both levels
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench --out build/ci/tile_function
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out build/ci/top_function
+
+# Place the tile, prove its placed netlist equal to the RTL, and place the top
+ci-flow:
+	$(MAKE) legalize-tile
+	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=build/raster_tile/legalize/raster_tile.v
+	$(MAKE) legalize-top
+
+# Hold each level's constraints and taps to the limits before routing
+ci-early: ci-flow
+	$(SIGNOFF) run $(TILE_CONFIG) --early build/raster_tile/legalize/raster_tile.def --out build/ci/tile_early
+	$(SIGNOFF) run $(TOP_CONFIG) --early build/raster_partition/legalize/raster_partition.def --out build/ci/top_early
+
+# Hold the placed levels to the floorplan and scan targets
+ci-checks: ci-flow
+	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin

@@ -1,0 +1,76 @@
+# Raster partition sign-off
+include = "signoff/raster_partition.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/raster_partition/synth/raster_partition.v"
+def = "build/raster_partition/final/raster_partition.def"
+gds = "build/raster_partition/final/raster_partition.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/raster_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/raster_partition.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/model/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "raster_tile"
+lef = "build/raster_tile/abstract/raster_tile.lef"
+gds = "build/raster_tile/final/raster_tile.gds"
+lib = { slow = "build/raster_tile/abstract/raster_tile.lib" }
+
+# Interfaces in the shift mode, with the functional budgets
+[[timing.port]]
+name = "prim_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "l2_*"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+# Resets, with the budget of their interface
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 1.0]
+
+# Scan chains, a quarter of the period each way
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first placement"
