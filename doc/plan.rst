@@ -247,3 +247,49 @@ Budgets
      - 3% per rail, shared as 0.75% in the tile and 2.25% at the top, with 1.2 mW for each SRAM
    * - scan chains
      - at most about 5,000 flops a chain
+
+
+Model checking
+--------------
+
+Two Murphi models are checked with ``make model`` (outside CI; it needs the
+``rumur`` package). Each runs in under five minutes.
+
+The ordering model clocks the tile's back end edge by edge: the order stage
+and its skid register, the scoreboard counts, the read-address register, the
+SRAM's read and write capture, the input register, the preselect register, the
+test, blend and write registers and the write history. It uses two addresses
+that share a hash bucket and one that does not, and opaque, failing and blended
+quads, and checks each quad's depth, stencil and colour against a sequential
+reference, the write order, the scoreboard counts and a wait bound of seven
+cycles at the order stage (six fails). It leaves out pixel and byte lanes, the
+test and blend arithmetic, blended quads that fail, and resets, and it holds at
+most three quads between the order stage and the write history, so a full
+scoreboard is not reached.
+
+The hand-over model clocks the register block, the command handshake, the bin
+engine's hold and run, the primitive input's framing and a chain of two tiles,
+with ``reg_clk`` on every second core edge. It checks that the engine and the
+tiles never own the buffer together, that triangles keep their side of a
+command boundary, that each command is reported exactly once as done or
+aborted, that no beat is lost, repeated or reordered in the chain, and that a
+cooperative environment always reaches an idle state within 48 edges. It
+leaves out triangle data, the scan, L2 traffic, counters, tiles beyond two and
+reset pipelines longer than one register.
+
+The models settled these rules, which the RTL follows:
+
+* A quad counts in its bucket from the edge at which it leaves the order stage
+  to the edge at which the SRAM captures its write slot. A blended quad issues
+  when its bucket's registered count is zero.
+* The forwarded value is the D24S8 word pair that the SRAM holds after the
+  write, so a quad that enables no byte carries the old word that it read.
+* The preselect register takes the deeper sources newest first.
+* The register block keeps sampling the core's engine-active level through a
+  register reset. A core flag set at a command's normal end and cleared when
+  the next command is taken tells done from aborted, and no reset clears it.
+* ``rst_n`` is held low for at least two core cycles, so that a register clock
+  edge sees it. A command written in the register cycle in which ``rst_n`` is
+  first sampled low is answered OKAY and then ends as aborted.
+* ``tile_idle`` is registered from the tile's next state, so that the engine
+  never starts while a beat moves between tiles.
