@@ -49,7 +49,7 @@ TOP_RTL        = $(sort $(wildcard rtl/top/*.sv)) $(TILE_RTL)
 TILE_SDC       = constraints/raster_tile.sdc
 TILE_VIEWS_SDC = constraints/raster_tile_views.sdc
 TOP_SDC        = constraints/raster_partition.sdc
-TILE_LIB_SLOW ?= build/raster_tile/abstract/raster_tile.lib
+TILE_LIB_SLOW ?= build/raster_tile/abstract/raster_tile_slow.lib
 
 # Synthesis settings
 # Flip-flops are limited to DFFHQN, whose SDFH twins replace them when the chains are inserted.
