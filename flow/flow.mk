@@ -38,7 +38,7 @@ build/raster_partition/%: export DESIGN = raster_partition
 build/raster_partition/%: export NETLIST = $(TOP_NETLIST)
 build/raster_partition/%: export SDC = $(TOP_SDC)
 build/raster_partition/%: export TILE_LEF = $(TILE_ABSTRACT)/raster_tile.lef
-build/raster_partition/%: export TILE_LIB = $(TILE_ABSTRACT)/raster_tile.lib
+build/raster_partition/%: export TILE_LIB = $(TILE_ABSTRACT)/raster_tile_slow.lib
 build/%: export PLATFORM_DIR = $(ASAP7_DIR)
 build/%: export FLOW_THREADS = $(THREADS)
 
@@ -82,12 +82,12 @@ abstract-tile: $(TILE_ABSTRACT)/raster_tile.lef
 
 $(TILE_ABSTRACT)/raster_tile.lef: flow/abstract.tcl $(tile_inputs) $(TILE_VIEWS_SDC) build/raster_tile/legalize/raster_tile.odb
 	@mkdir -p $(@D)
-	@echo "abstract-tile: flow/abstract.tcl, log in $(@D)/abstract.log"
-	@start=$$(date +%s); \
-	  STAGE_DIR=$(@D) STAGE_IN=build/raster_tile/legalize/raster_tile.odb $(LAYOUT_RUN) flow/abstract.tcl \
-	  > $(@D)/abstract.log 2>&1 || { tail -n 30 $(@D)/abstract.log; rm -f $@; exit 1; }; \
-	  grep -hE '$(STAGE_SUMMARY)' $(@D)/abstract.log; \
-	  echo "abstract-tile: done in $$(( $$(date +%s) - start )) s"
+	@for corner in SS TT FF; do \
+	  echo "abstract-tile: flow/abstract.tcl at $$corner, log in $(@D)/abstract_$$corner.log"; \
+	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=build/raster_tile/legalize/raster_tile.odb $(LAYOUT_RUN) flow/abstract.tcl \
+	    > $(@D)/abstract_$$corner.log 2>&1 || { tail -n 30 $(@D)/abstract_$$corner.log; rm -f $@; exit 1; }; \
+	  grep -hE '$(STAGE_SUMMARY)' $(@D)/abstract_$$corner.log; \
+	done
 	@test -f $@
 
 # Top stages

@@ -24,7 +24,7 @@ if {[info exists ::env(STAGE_IN)] && $::env(STAGE_IN) ne ""} {
   foreach lef $kit_cell_lefs { read_lef $lef }
   foreach lef $block_lefs { read_lef $lef }
 }
-foreach lib [concat $kit_slow_libs $block_libs] { read_liberty $lib }
+foreach lib [concat $kit_corner_libs $block_libs] { read_liberty $lib }
 if {![info exists ::env(STAGE_IN)] || $::env(STAGE_IN) eq ""} {
   puts "Reading netlist $::env(NETLIST)"
   read_verilog $::env(NETLIST)

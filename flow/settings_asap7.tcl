@@ -11,13 +11,17 @@ foreach vt $kit_vts {
 }
 set kit_sram_lef $kit_dir/lef/fakeregfile_64x64.lef
 
-# Slow corner Liberty, 0.63 V and 100 C
-set kit_slow_libs {}
+# Liberty of one corner, the slow one (SS, 0.63 V, 100 C) unless a stage names TT or FF
+set kit_corner SS
+if {[info exists ::env(CORNER)]} {
+  set kit_corner $::env(CORNER)
+}
+set kit_corner_libs {}
 foreach vt $kit_vts {
   foreach family {AO_ OA_ SIMPLE_ INVBUF_} {
-    lappend kit_slow_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_SS_nldm_*.lib.gz]
+    lappend kit_corner_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_${kit_corner}_nldm_*.lib.gz]
   }
-  lappend kit_slow_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  lappend kit_corner_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
 }
 set kit_sram_lib $kit_dir/lib/NLDM/fakeregfile_64x64.lib
 

@@ -24,7 +24,7 @@ model = ["rtl/model/fakeregfile_64x64.sv"]
 name = "raster_tile"
 lef = "build/raster_tile/abstract/raster_tile.lef"
 gds = "build/raster_tile/final/raster_tile.gds"
-lib = { slow = "build/raster_tile/abstract/raster_tile.lib" }
+lib = { slow = "build/raster_tile/abstract/raster_tile_slow.lib", typical = "build/raster_tile/abstract/raster_tile_typical.lib", fast = "build/raster_tile/abstract/raster_tile_fast.lib" }
 
 # Interfaces in the shift mode, with the functional budgets
 [[timing.port]]
