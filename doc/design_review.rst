@@ -97,7 +97,7 @@ Second review
      - The plan did not say where the edge constants apply. With constants at the bin's corner and a half-pixel shift inside, a right edge A = -2561, B = 0, C = 1281 and its neighbour A = 2561, C = -1281 both miss the pixel on their shared edge.
      - medium
      - Every plane constant applies at the centre of pixel (0, 0), so each evaluation is an exact sum of whole-pixel steps.
-     - ``functions`` (the shared-edge case)
+     - ``diagonal`` (the shared-edge case, both sides)
    * - 13
      - A register reset alone during a resolve cleared busy while the engine ran on, so software could read a half-written surface, start a clear that should have been refused, and see the old command's completion stand for the new one.
      - high
@@ -107,4 +107,4 @@ Second review
      - Bases and pitches had no alignment rule, so with a 4,000-byte pitch a row burst crossed a 4 KB boundary, which AXI4 forbids.
      - high
      - Bases and pitches are multiples of 256 bytes; their low eight register bits read 0 and ignore writes.
-     - ``bin`` (low bits read 0; bursts checked against 4 KB boundaries by the L2 model)
+     - ``bin`` (low bits read 0); every run (the L2 model checks that each burst address is 256-byte aligned, so no burst crosses 4 KB)

@@ -52,7 +52,7 @@ Raster tile
    * - ``chain_stage``
      - two beat registers and a registered ready; a beat leaves when the east neighbour and the own queue have taken it
    * - ``triangle_queue``
-     - assembles beats by ``prim_last`` framing and holds two triangles
+     - assembles beats by ``prim_last`` framing and holds three triangles, each third of a slot freed after its last reader
    * - ``quad_scan``
      - derives the triangle's lattice constants while the previous triangle scans; tests a whole lattice row of eight quads a cycle at each edge's best corner (24 adds) and issues only the quads that no edge rejects, one a cycle; exact coverage with the top-left rule
    * - ``plane_interp``

@@ -4,19 +4,19 @@ module plane_interp (
   input  logic               rst_n,
   // issued quad, two advances ahead of its coverage
   input  logic               place_valid,
-  input  logic               place_slot,
+  input  logic [2:0]         place_slot,
   input  logic [4:0]         place_x,
   input  logic [4:0]         place_y,
   // coverage of the same quad
   input  logic               scan_valid,
   input  logic               scan_end,
   output logic               scan_ready,
-  input  logic               scan_slot,
+  input  logic [2:0]         scan_slot,
   input  logic [5:0]         scan_addr,
   input  logic [3:0]         scan_mask,
-  // planes T[671:288] and draw state S[76:24] of each queue slot
-  input  logic [1:0][383:0]  slot_planes,
-  input  logic [1:0][52:0]   slot_state,
+  // planes T[671:288] and draw state S[76:24] of each queue slot, selected by one-hot tags
+  input  logic [2:0][383:0]  slot_planes,
+  input  logic [2:0][52:0]   slot_state,
   // quads to the order stage
   output logic               quad_valid,
   input  logic               quad_ready,
@@ -25,15 +25,30 @@ module plane_interp (
   output logic [95:0]        quad_depth,
   output logic [127:0]       quad_color,
   output logic [52:0]        quad_state,
-  // queue slot whose last quad has read it
-  output logic               release_valid,
-  output logic               release_slot,
+  // beats 1 and 2 of the slot read for the last time at this edge
+  output logic               release_rest_valid,
+  output logic [2:0]         release_rest_slot,
   // status
   output logic               busy
 );
 
-  logic advance;
-  logic out_valid;
+  logic         advance;
+  logic         out_valid;
+  logic [383:0] place_planes;
+  logic [383:0] scan_planes;
+  logic [52:0]  scan_state;
+
+  // Read the planes and draw state from each stage's slot
+  always_comb begin
+    place_planes = '0;
+    scan_planes  = '0;
+    scan_state   = '0;
+    for (int s = 0; s < 3; s++) begin
+      place_planes |= slot_planes[s] & {384{place_slot[s]}};
+      scan_planes  |= slot_planes[s] & {384{scan_slot[s]}};
+      scan_state   |= slot_state[s] & {53{scan_slot[s]}};
+    end
+  end
 
   // Hold everything while the order stage refuses a quad
   // The scan moves on the same enable, so the coverage of a quad meets its plane values at the output register.
@@ -72,9 +87,9 @@ module plane_interp (
     logic [Width-1:0]   origin_q;
 
     // Select the shifted coefficients by the bits of the quad origin (x and y are even)
-    assign a = Width'(signed'(slot_planes[place_slot][Low +: Coefficient]));
-    assign b = Width'(signed'(slot_planes[place_slot][Low+Coefficient +: Coefficient]));
-    assign c = Width'(signed'(slot_planes[place_slot][Low+2*Coefficient +: Coefficient]));
+    assign a = Width'(signed'(place_planes[Low +: Coefficient]));
+    assign b = Width'(signed'(place_planes[Low+Coefficient +: Coefficient]));
+    assign c = Width'(signed'(place_planes[Low+2*Coefficient +: Coefficient]));
 
     assign term[0] = c;
     for (genvar bit_index = 0; bit_index < 5; bit_index++) begin : g_term
@@ -118,8 +133,8 @@ module plane_interp (
     logic [Width-1:0] a_late;
     logic [Width-1:0] b_late;
 
-    assign a_late = Width'(signed'(slot_planes[scan_slot][Low +: Coefficient]));
-    assign b_late = Width'(signed'(slot_planes[scan_slot][Low+Coefficient +: Coefficient]));
+    assign a_late = Width'(signed'(scan_planes[Low +: Coefficient]));
+    assign b_late = Width'(signed'(scan_planes[Low+Coefficient +: Coefficient]));
 
     for (genvar p = 0; p < 4; p++) begin : g_pixel
       // The fraction bits below the result only carry into it
@@ -183,13 +198,13 @@ module plane_interp (
     if (advance & scan_valid) begin
       quad_addr  <= scan_addr;
       quad_mask  <= scan_mask;
-      quad_state <= slot_state[scan_slot];
+      quad_state <= scan_state;
     end
   end
 
-  // Free the slot once the triangle's last item has taken its draw state
-  assign release_valid = advance & scan_end;
-  assign release_slot  = scan_slot;
+  // Free beats 1 and 2 of the slot once the triangle's last item has taken its draw state
+  assign release_rest_valid = advance & scan_end;
+  assign release_rest_slot  = scan_slot;
 
   assign scan_ready = advance;
   assign quad_valid = out_valid;

@@ -3,27 +3,30 @@ module quad_scan (
   input  logic               clk,
   input  logic               rst_n,
   input  logic [3:0]         tile_id,
-  // bounding box of a triangle completed in the queue at this edge
+  // bounding box of a triangle completed in the queue at this edge; slots are one-hot
   input  logic               fill_valid,
-  input  logic               fill_slot,
+  input  logic [2:0]         fill_slot,
   input  logic [23:0]        fill_box,
+  output logic               fill_keep,
   // triangle queue
   input  logic               head_valid,
-  input  logic               head_slot,
-  output logic               head_take,
-  output logic               head_skip,
-  input  logic [1:0][287:0]  slot_edges,
-  input  logic [1:0][23:0]   slot_box,
+  input  logic [2:0]         head_slot,
+  output logic               head_open,
+  input  logic [2:0][287:0]  slot_edges,
+  input  logic [2:0][23:0]   slot_box,
+  // beat 0 of the slot read for the last time at this edge
+  output logic               release_first_valid,
+  output logic [2:0]         release_first_slot,
   // issued quad, two advances ahead of its coverage
   output logic               place_valid,
-  output logic               place_slot,
+  output logic [2:0]         place_slot,
   output logic [4:0]         place_x,
   output logic [4:0]         place_y,
   // covered quads, with an end mark on the last item of each triangle
   output logic               scan_valid,
   output logic               scan_end,
   input  logic               scan_ready,
-  output logic               scan_slot,
+  output logic [2:0]         scan_slot,
   output logic [5:0]         scan_addr,
   output logic [3:0]         scan_mask,
   // status
@@ -87,28 +90,42 @@ module quad_scan (
   assign tile_row    = tile_id[3:2];
   assign advance     = scan_ready;
 
+  // Select one edge coefficient of a slot by a one-hot tag
+  function automatic logic [31:0] pick(input logic [2:0][287:0] slots, input logic [2:0] tag, input logic [8:0] low);
+    pick = '0;
+    for (int s = 0; s < 3; s++) begin
+      pick |= slots[s][low +: 32] & {32{tag[s]}};
+    end
+  endfunction
+
   // Lattice span of each queued triangle
   logic [7:0] fill_rows;
   logic [7:0] fill_columns;
-  logic       span_null [2];
-  logic [2:0] span_first [2];
-  logic [2:0] span_last [2];
-  logic [4:0] span_y [2];
-  logic [7:0] span_columns [2];
+  logic [2:0] fill_first;
+  logic [2:0] fill_last;
+  logic [4:0] fill_y;
+  logic [2:0] span_first [3];
+  logic [2:0] span_last [3];
+  logic [4:0] span_y [3];
+  logic [7:0] span_columns [3];
 
   // Row counter
   logic       counter_valid;
-  logic       counter_slot;
+  logic [2:0] counter_slot;
   logic [2:0] counter_k;
   logic [4:0] counter_y;
   logic [2:0] counter_k_last;
   logic       counter_last;
   logic       counter_dispatch;
-  logic       head_null;
+  logic       counter_free;
+  logic       counter_load;
+  logic [2:0] head_first;
+  logic [2:0] head_last;
+  logic [4:0] head_y;
 
   // Row sum in two parts
   logic                     parts_valid;
-  logic                     parts_slot;
+  logic [2:0]               parts_slot;
   logic                     parts_last;
   logic [2:0]               parts_k;
   logic [4:0]               parts_y;
@@ -118,7 +135,7 @@ module quad_scan (
 
   // Row sum
   logic             total_valid;
-  logic             total_slot;
+  logic [2:0]       total_slot;
   logic             total_last;
   logic [2:0]       total_k;
   logic [4:0]       total_y;
@@ -127,7 +144,7 @@ module quad_scan (
 
   // Row under issue
   logic             row_valid;
-  logic             row_slot;
+  logic [2:0]       row_slot;
   logic             row_last;
   logic [2:0]       row_k;
   logic [4:0]       row_y;
@@ -141,7 +158,7 @@ module quad_scan (
   // Issued quad
   logic             issue_valid;
   logic             issue_end;
-  logic             issue_slot;
+  logic [2:0]       issue_slot;
   logic [2:0]       issue_j;
   logic [2:0]       issue_k;
   logic [4:0]       issue_y;
@@ -150,7 +167,7 @@ module quad_scan (
   // Quad edge sums at the best corner
   logic             step_valid;
   logic             step_end;
-  logic             step_slot;
+  logic [2:0]       step_slot;
   logic [2:0]       step_j;
   logic [2:0]       step_k;
   logic [4:0]       step_y;
@@ -159,7 +176,7 @@ module quad_scan (
   // Covered quad
   logic             out_valid;
   logic             out_end;
-  logic             out_slot;
+  logic [2:0]       out_slot;
   logic [5:0]       out_addr;
   logic [3:0]       out_mask;
   logic [3:0]       pixel_mask;
@@ -167,34 +184,52 @@ module quad_scan (
   // Record the lattice rows and columns of each triangle as its last beat lands
   assign fill_rows    = row_span(fill_box[23:12], tile_row);
   assign fill_columns = column_span(fill_box[11:0], tile_column);
+  assign fill_first   = lowest(fill_rows);
+  assign fill_last    = highest(fill_rows);
+  assign fill_y       = 5'(tile_row) + 5'(3 * fill_first);
 
+  // Record every completed triangle, since one that is not kept leaves its slot free for the next
   always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (fill_valid & (fill_slot == s[0])) begin
-        span_null[s]    <= (fill_rows == 8'd0) | (fill_columns == 8'd0);
-        span_first[s]   <= lowest(fill_rows);
-        span_last[s]    <= highest(fill_rows);
-        span_y[s]       <= 5'(tile_row) + 5'(3 * lowest(fill_rows));
+    for (int s = 0; s < 3; s++) begin
+      if (fill_valid & fill_slot[s]) begin
+        span_first[s]   <= fill_first;
+        span_last[s]    <= fill_last;
+        span_y[s]       <= fill_y;
         span_columns[s] <= fill_columns;
       end
     end
   end
 
-  // Skip a triangle whose box misses the tile's lattice
-  // The queue frees its slot at once, so tiles that a small triangle misses keep up with the chain.
-  assign head_null = span_null[head_slot];
-  assign head_skip = head_null;
+  // Keep only a triangle whose box reaches the tile's lattice
+  // A triangle that misses the tile never holds a slot, so tiles that a small triangle misses keep up with the chain.
+  assign fill_keep = (fill_rows != 8'd0) & (fill_columns != 8'd0);
+
+  // Read the span of the oldest waiting triangle
+  always_comb begin
+    head_first = '0;
+    head_last  = '0;
+    head_y     = '0;
+    for (int s = 0; s < 3; s++) begin
+      head_first |= span_first[s] & {3{head_slot[s]}};
+      head_last  |= span_last[s] & {3{head_slot[s]}};
+      head_y     |= span_y[s] & {5{head_slot[s]}};
+    end
+  end
 
   // Start the next triangle as the last row of the current one leaves
+  // With no older triangle waiting, take one in the cycle its last beat arrives, with its span from the box on the
+  // chain. The counter loads a completing triangle before the keep decision settles, and stays empty if it is not kept.
   assign counter_last     = counter_k == counter_k_last;
   assign counter_dispatch = counter_valid & parts_open;
-  assign head_take        = head_valid & (head_null | ~counter_valid | (parts_open & counter_last));
+  assign counter_free     = ~counter_valid | (parts_open & counter_last);
+  assign counter_load     = (head_valid | fill_valid) & counter_free;
+  assign head_open        = counter_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_valid <= 1'b0;
-    end else if (head_take & ~head_null) begin
-      counter_valid <= 1'b1;
+    end else if (counter_load) begin
+      counter_valid <= head_valid | fill_keep;
     end else if (counter_dispatch & counter_last) begin
       counter_valid <= 1'b0;
     end
@@ -202,14 +237,33 @@ module quad_scan (
 
   // Rows in the box are contiguous, so step down one lattice row (6 pixels) at a time
   always_ff @(posedge clk) begin
-    if (head_take & ~head_null) begin
-      counter_slot   <= head_slot;
-      counter_k      <= span_first[head_slot];
-      counter_y      <= span_y[head_slot];
-      counter_k_last <= span_last[head_slot];
+    if (counter_load) begin
+      counter_slot <= head_slot;
+      if (head_valid) begin
+        counter_k      <= head_first;
+        counter_y      <= head_y;
+        counter_k_last <= head_last;
+      end else begin
+        counter_k      <= fill_first;
+        counter_y      <= fill_y;
+        counter_k_last <= fill_last;
+      end
     end else if (counter_dispatch) begin
       counter_k <= counter_k + 3'd1;
       counter_y <= counter_y + 5'd3;
+    end
+  end
+
+  // Read the columns and box of a triangle from its slot
+  logic [7:0]  total_columns;
+  logic [23:0] step_box;
+
+  always_comb begin
+    total_columns = '0;
+    step_box      = '0;
+    for (int s = 0; s < 3; s++) begin
+      total_columns |= span_columns[s] & {8{total_slot[s]}};
+      step_box      |= slot_box[s] & {24{step_slot[s]}};
     end
   end
 
@@ -237,9 +291,9 @@ module quad_scan (
     logic [OriginWidth-1:0]   origin;
     logic [VerticalWidth-1:0] vertical;
 
-    assign a_in = slot_edges[counter_slot][96*i +: 32];
-    assign b_in = slot_edges[counter_slot][96*i+32 +: 32];
-    assign c_in = slot_edges[counter_slot][96*i+64 +: 32];
+    assign a_in = pick(slot_edges, counter_slot, 9'(96 * i));
+    assign b_in = pick(slot_edges, counter_slot, 9'(96 * i + 32));
+    assign c_in = pick(slot_edges, counter_slot, 9'(96 * i + 64));
     assign a    = OriginWidth'(signed'(a_in));
     assign c    = OriginWidth'(signed'(c_in));
     assign b    = VerticalWidth'(signed'(b_in));
@@ -312,7 +366,7 @@ module quad_scan (
   for (genvar i = 0; i < 3; i++) begin : g_row_test
     logic [Width-1:0] a;
 
-    assign a = widen(slot_edges[total_slot][96*i +: 32]);
+    assign a = widen(pick(slot_edges, total_slot, 9'(96 * i)));
 
     for (genvar j = 0; j < 8; j++) begin : g_column
       // Only the sign of each sum is used
@@ -334,7 +388,7 @@ module quad_scan (
     end
   end
 
-  assign candidates = edge_pass[0] & edge_pass[1] & edge_pass[2] & span_columns[total_slot];
+  assign candidates = edge_pass[0] & edge_pass[1] & edge_pass[2] & total_columns;
 
   // Issue one candidate quad a cycle, lowest column first
   assign row_rest = row_mask & (row_mask - 8'd1);
@@ -402,7 +456,7 @@ module quad_scan (
   for (genvar i = 0; i < 3; i++) begin : g_column_step
     logic [Width-1:0] a;
 
-    assign a = widen(slot_edges[issue_slot][96*i +: 32]);
+    assign a = widen(pick(slot_edges, issue_slot, 9'(96 * i)));
 
     always_ff @(posedge clk) begin
       if (advance & issue_valid) begin
@@ -441,8 +495,8 @@ module quad_scan (
     logic [Width-1:0] sum_xy;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign a      = widen(slot_edges[step_slot][96*i +: 32]);
-    assign b      = widen(slot_edges[step_slot][96*i+32 +: 32]);
+    assign a      = widen(pick(slot_edges, step_slot, 9'(96 * i)));
+    assign b      = widen(pick(slot_edges, step_slot, 9'(96 * i + 32)));
     assign best_x = ~a[Width-1];
     assign best_y = ~b[Width-1];
 
@@ -476,13 +530,17 @@ module quad_scan (
     logic [5:0]  y;
     logic [23:0] box;
 
-    assign box = slot_box[step_slot];
+    assign box = step_box;
     assign x   = {step_j, tile_column, 1'(p & 1)};
     assign y   = {step_y, 1'(p >> 1)};
     assign box_cover[p] = (x >= box[5:0]) & (x <= box[11:6]) & (y >= box[17:12]) & (y <= box[23:18]);
   end
 
   assign pixel_mask = edge_cover[0] & edge_cover[1] & edge_cover[2] & box_cover;
+
+  // Free beat 0 of the slot as the triangle's end mark leaves the pixel test, its last reader
+  assign release_first_valid = advance & step_end;
+  assign release_first_slot  = step_slot;
 
   // Drop quads with no covered pixel, but keep their end mark
   always_ff @(posedge clk) begin

@@ -75,19 +75,21 @@ module raster_tile (
   );
 
   // Triangle queue
-  logic [1:0][748:0] slot_data;
-  logic [1:0][287:0] slot_edges;
-  logic [1:0][23:0]  slot_box;
-  logic [1:0][383:0] slot_planes;
-  logic [1:0][52:0]  slot_state;
+  logic [2:0][748:0] slot_data;
+  logic [2:0][287:0] slot_edges;
+  logic [2:0][23:0]  slot_box;
+  logic [2:0][383:0] slot_planes;
+  logic [2:0][52:0]  slot_state;
   logic              fill_valid;
-  logic              fill_slot;
+  logic [2:0]        fill_slot;
+  logic              fill_keep;
   logic              head_valid;
-  logic              head_slot;
-  logic              head_take;
-  logic              head_skip;
-  logic              release_valid;
-  logic              release_slot;
+  logic [2:0]        head_slot;
+  logic              head_open;
+  logic              release_first_valid;
+  logic [2:0]        release_first_slot;
+  logic              release_rest_valid;
+  logic [2:0]        release_rest_slot;
   logic              queue_busy;
 
   triangle_queue u_queue (
@@ -99,20 +101,22 @@ module raster_tile (
     .beat_data     (chain_out_data),
     .beat_last     (chain_out_last),
     .beat_abort    (chain_out_abort),
-    .slot_data     (slot_data),
-    .fill_valid    (fill_valid),
-    .fill_slot     (fill_slot),
-    .head_valid    (head_valid),
-    .head_slot     (head_slot),
-    .head_take     (head_take),
-    .head_skip     (head_skip),
-    .release_valid (release_valid),
-    .release_slot  (release_slot),
-    .busy          (queue_busy)
+    .slot_data           (slot_data),
+    .fill_valid          (fill_valid),
+    .fill_slot           (fill_slot),
+    .fill_keep           (fill_keep),
+    .head_valid          (head_valid),
+    .head_slot           (head_slot),
+    .head_open           (head_open),
+    .release_first_valid (release_first_valid),
+    .release_first_slot  (release_first_slot),
+    .release_rest_valid  (release_rest_valid),
+    .release_rest_slot   (release_rest_slot),
+    .busy                (queue_busy)
   );
 
   // Split each slot into the fields of the triangle word
-  for (genvar s = 0; s < 2; s++) begin : g_slot_fields
+  for (genvar s = 0; s < 3; s++) begin : g_slot_fields
     assign slot_edges[s]  = slot_data[s][287:0];
     assign slot_planes[s] = slot_data[s][671:288];
     assign slot_box[s]    = slot_data[s][695:672];
@@ -121,42 +125,44 @@ module raster_tile (
 
   // Quad scan
   logic       place_valid;
-  logic       place_slot;
+  logic [2:0] place_slot;
   logic [4:0] place_x;
   logic [4:0] place_y;
   logic       scan_valid;
   logic       scan_end;
   logic       scan_ready;
-  logic       scan_slot;
+  logic [2:0] scan_slot;
   logic [5:0] scan_addr;
   logic [3:0] scan_mask;
   logic       scan_busy;
 
   // The box S[23:0] is bits 183:160 of the third beat.
   quad_scan u_scan (
-    .clk         (clk),
-    .rst_n       (reset_n),
-    .tile_id     (tile_position),
-    .fill_valid  (fill_valid),
-    .fill_slot   (fill_slot),
-    .fill_box    (chain_out_data[183:160]),
-    .head_valid  (head_valid),
-    .head_slot   (head_slot),
-    .head_take   (head_take),
-    .head_skip   (head_skip),
-    .slot_edges  (slot_edges),
-    .slot_box    (slot_box),
-    .place_valid (place_valid),
-    .place_slot  (place_slot),
-    .place_x     (place_x),
-    .place_y     (place_y),
-    .scan_valid  (scan_valid),
-    .scan_end    (scan_end),
-    .scan_ready  (scan_ready),
-    .scan_slot   (scan_slot),
-    .scan_addr   (scan_addr),
-    .scan_mask   (scan_mask),
-    .busy        (scan_busy)
+    .clk                 (clk),
+    .rst_n               (reset_n),
+    .tile_id             (tile_position),
+    .fill_valid          (fill_valid),
+    .fill_slot           (fill_slot),
+    .fill_box            (chain_out_data[183:160]),
+    .fill_keep           (fill_keep),
+    .head_valid          (head_valid),
+    .head_slot           (head_slot),
+    .head_open           (head_open),
+    .slot_edges          (slot_edges),
+    .slot_box            (slot_box),
+    .release_first_valid (release_first_valid),
+    .release_first_slot  (release_first_slot),
+    .place_valid         (place_valid),
+    .place_slot          (place_slot),
+    .place_x             (place_x),
+    .place_y             (place_y),
+    .scan_valid          (scan_valid),
+    .scan_end            (scan_end),
+    .scan_ready          (scan_ready),
+    .scan_slot           (scan_slot),
+    .scan_addr           (scan_addr),
+    .scan_mask           (scan_mask),
+    .busy                (scan_busy)
   );
 
   // Plane interpolation
@@ -170,30 +176,30 @@ module raster_tile (
   logic         interp_busy;
 
   plane_interp u_interp (
-    .clk           (clk),
-    .rst_n         (reset_n),
-    .place_valid   (place_valid),
-    .place_slot    (place_slot),
-    .place_x       (place_x),
-    .place_y       (place_y),
-    .scan_valid    (scan_valid),
-    .scan_end      (scan_end),
-    .scan_ready    (scan_ready),
-    .scan_slot     (scan_slot),
-    .scan_addr     (scan_addr),
-    .scan_mask     (scan_mask),
-    .slot_planes   (slot_planes),
-    .slot_state    (slot_state),
-    .quad_valid    (quad_valid),
-    .quad_ready    (quad_ready),
-    .quad_addr     (quad_addr),
-    .quad_mask     (quad_mask),
-    .quad_depth    (quad_depth),
-    .quad_color    (quad_color),
-    .quad_state    (quad_state),
-    .release_valid (release_valid),
-    .release_slot  (release_slot),
-    .busy          (interp_busy)
+    .clk                (clk),
+    .rst_n              (reset_n),
+    .place_valid        (place_valid),
+    .place_slot         (place_slot),
+    .place_x            (place_x),
+    .place_y            (place_y),
+    .scan_valid         (scan_valid),
+    .scan_end           (scan_end),
+    .scan_ready         (scan_ready),
+    .scan_slot          (scan_slot),
+    .scan_addr          (scan_addr),
+    .scan_mask          (scan_mask),
+    .slot_planes        (slot_planes),
+    .slot_state         (slot_state),
+    .quad_valid         (quad_valid),
+    .quad_ready         (quad_ready),
+    .quad_addr          (quad_addr),
+    .quad_mask          (quad_mask),
+    .quad_depth         (quad_depth),
+    .quad_color         (quad_color),
+    .quad_state         (quad_state),
+    .release_rest_valid (release_rest_valid),
+    .release_rest_slot  (release_rest_slot),
+    .busy               (interp_busy)
   );
 
   // Order stage

@@ -10,38 +10,59 @@ module triangle_queue (
   input  logic               beat_last,
   input  logic               beat_abort,
   // stored triangles, T[748:0] of each slot (T[767:749] is reserved and not kept)
-  output logic [1:0][748:0]  slot_data,
-  // triangle completed at this edge
+  output logic [2:0][748:0]  slot_data,
+  // triangle completed at this edge, kept only if it reaches the tile's lattice; slots are one-hot
   output logic               fill_valid,
-  output logic               fill_slot,
-  // oldest triangle not yet taken by the scan; a skipped one is taken and freed at once
+  output logic [2:0]         fill_slot,
+  input  logic               fill_keep,
+  // oldest kept triangle not yet taken; the scan takes it, or else one kept as it completes, while open
   output logic               head_valid,
-  output logic               head_slot,
-  input  logic               head_take,
-  input  logic               head_skip,
-  // slot freed once its last quad has read it
-  input  logic               release_valid,
-  input  logic               release_slot,
+  output logic [2:0]         head_slot,
+  input  logic               head_open,
+  // thirds of a slot freed after their last read: beat 0, then beats 1 and 2
+  input  logic               release_first_valid,
+  input  logic [2:0]         release_first_slot,
+  input  logic               release_rest_valid,
+  input  logic [2:0]         release_rest_slot,
   // status
   output logic               busy
 );
 
-  logic [1:0] beat_count;
-  logic [1:0] beat_count_next;
-  logic       write_slot;
-  logic       read_slot;
-  logic [1:0] slot_full;
-  logic [1:0] slot_full_next;
-  logic [1:0] slot_taken;
-  logic [1:0] slot_taken_next;
-  logic [1:0] pending_next;
+  logic [1:0]      beat_count;
+  logic [1:0]      beat_count_next;
+  logic [2:0]      write_slot;
+  logic [2:0]      read_slot;
+  logic [1:0]      pending;
+  logic [2:0][2:0] held;
+  logic [2:0][2:0] held_next;
 
-  logic       beat_fire;
-  logic       complete;
+  logic            beat_fire;
+  logic            complete;
+  logic            keep;
+  logic            take;
 
-  assign beat_ready = ~slot_full[write_slot];
-  assign beat_fire  = beat_valid & beat_ready;
-  assign complete   = beat_fire & ~beat_abort & beat_last & (beat_count == 2'd2);
+  // Advance a one-hot slot round the three slots
+  function automatic logic [2:0] next_slot(input logic [2:0] slot);
+    return {slot[1:0], slot[2]};
+  endfunction
+
+  // Accept a beat once its third of the slot is free
+  // Beats past the third of an overlong triangle store nothing, so they never wait.
+  always_comb begin
+    beat_ready = 1'b1;
+    for (int s = 0; s < 3; s++) begin
+      for (int b = 0; b < 3; b++) begin
+        if (write_slot[s] & (beat_count == 2'(b)) & held[s][b]) begin
+          beat_ready = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign beat_fire = beat_valid & beat_ready;
+  assign complete  = beat_fire & ~beat_abort & beat_last & (beat_count == 2'd2);
+  assign keep      = complete & fill_keep;
+  assign take      = head_open & (head_valid | keep);
 
   // Frame beats by last and abort
   // The count saturates at 3, so a triangle with more than three beats is dropped at its last beat.
@@ -56,58 +77,65 @@ module triangle_queue (
     end
   end
 
-  // Track each slot from assembly through scan to release
+  // Hold each third of a kept triangle until the scan releases it
+  // Beat 0 holds the edges, whose last reader is the pixel test, so the next triangle may start filling the slot
+  // while the interpolation still reads beats 1 and 2. A slot completes again only after both releases of its
+  // previous triangle, so a release never meets the same slot's completion.
   always_comb begin
-    slot_full_next  = slot_full;
-    slot_taken_next = slot_taken;
-    for (int s = 0; s < 2; s++) begin
-      if (complete & (write_slot == s[0])) begin
-        slot_full_next[s] = 1'b1;
+    held_next = held;
+    for (int s = 0; s < 3; s++) begin
+      if (release_first_valid & release_first_slot[s]) begin
+        held_next[s][0] = 1'b0;
       end
-      if (head_take & (read_slot == s[0])) begin
-        slot_taken_next[s] = ~head_skip;
-        slot_full_next[s]  = ~head_skip;
+      if (release_rest_valid & release_rest_slot[s]) begin
+        held_next[s][2:1] = 2'b00;
       end
-      if (release_valid & (release_slot == s[0])) begin
-        slot_taken_next[s] = 1'b0;
-        slot_full_next[s]  = 1'b0;
+      if (keep & write_slot[s]) begin
+        held_next[s] = 3'b111;
       end
     end
   end
 
-  assign pending_next = slot_full_next & ~slot_taken_next;
-
-  // Assemble into a free slot, and keep the older of two waiting triangles at the head
-  // Slots free in any order, since a triangle that misses the tile is freed as soon as the scan looks at it.
+  // Fill and read the slots in turn
+  // A triangle that misses the tile is not kept, and the next one is assembled over it in the same slot.
+  // The scan may take a triangle in the cycle it completes; no older one waits then, so the read slot is
+  // the write slot.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count <= 2'd0;
-      write_slot <= 1'b0;
-      read_slot  <= 1'b0;
-      slot_full  <= 2'b00;
-      slot_taken <= 2'b00;
+      write_slot <= 3'b001;
+      read_slot  <= 3'b001;
+      pending    <= 2'd0;
+      held       <= '0;
     end else begin
       beat_count <= beat_count_next;
-      slot_full  <= slot_full_next;
-      slot_taken <= slot_taken_next;
-      if (beat_count_next == 2'd0) begin
-        write_slot <= slot_full_next[0];
+      held       <= held_next;
+      if (keep) begin
+        write_slot <= next_slot(write_slot);
       end
-      if (!pending_next[read_slot]) begin
-        read_slot <= ~read_slot;
+      if (take) begin
+        read_slot <= next_slot(read_slot);
+      end
+
+      // Count the kept triangles that wait for the scan
+      // The keep decision settles late in the cycle, so it selects between two counts made without it.
+      if (keep) begin
+        pending <= pending + 2'd1 - 2'(head_open);
+      end else begin
+        pending <= pending - 2'(head_open & head_valid);
       end
     end
   end
 
   assign fill_valid = complete;
   assign fill_slot  = write_slot;
-  assign head_valid = slot_full[read_slot] & ~slot_taken[read_slot];
+  assign head_valid = pending != 2'd0;
   assign head_slot  = read_slot;
-  assign busy       = (beat_count != 2'd0) | (|slot_full);
+  assign busy       = (beat_count != 2'd0) | (|held);
 
   // Store each beat into its third of the slot
   // The slot registers load only when a beat lands in them, so each third has its own clock gate.
-  for (genvar s = 0; s < 2; s++) begin : g_slot
+  for (genvar s = 0; s < 3; s++) begin : g_slot
     for (genvar b = 0; b < 3; b++) begin : g_third
       localparam int Low   = 256 * b;
       localparam int Width = (b == 2) ? 237 : 256;
@@ -116,7 +144,7 @@ module triangle_queue (
       logic             third_clk;
       logic [Width-1:0] third_data;
 
-      assign third_load = beat_fire & ~beat_abort & (write_slot == s[0]) & (beat_count == b[1:0]);
+      assign third_load = beat_fire & ~beat_abort & write_slot[s] & (beat_count == 2'(b));
 
       clock_gate u_gate (
         .clk         (clk),
