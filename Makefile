@@ -12,7 +12,7 @@ SIGNOFF ?= signoff
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
 
-.PHONY: help ci ci-function ci-flow ci-early ci-checks signoff
+.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff
 
 help:
 	@echo "make ci          checks that run at every landing (the README's test command)"
@@ -21,14 +21,20 @@ help:
 	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, eqcheck-tile: single stages"
 
 # Continuous integration
-ci: ci-function ci-flow ci-early ci-checks
+# The function checks and the layout run side by side (make -j2 ci): the mutants take most of the time.
+ci: ci-function ci-layout
 	@echo "ci: all checks passed"
 
-# Run the specification's lock, the design files and the bench at both levels
+# Run the specification's lock, the design files, the bench and the mutants at both levels
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench --out build/ci/tile_function
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench --out build/ci/top_function
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants --out build/ci/tile_function
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants --out build/ci/top_function
+
+# Place both levels, prove the placed tile equal to its RTL, and check constraints, taps and floorplan
+ci-layout:
+	$(MAKE) ci-flow
+	$(MAKE) ci-early ci-checks
 
 # Place the tile, prove its placed netlist equal to the RTL, and place the top
 ci-flow:
@@ -37,10 +43,10 @@ ci-flow:
 	$(MAKE) legalize-top
 
 # Hold each level's constraints and taps to the limits before routing
-ci-early: ci-flow
+ci-early:
 	$(SIGNOFF) run $(TILE_CONFIG) --early build/raster_tile/legalize/raster_tile.def --out build/ci/tile_early
 	$(SIGNOFF) run $(TOP_CONFIG) --early build/raster_partition/legalize/raster_partition.def --out build/ci/top_early
 
 # Hold the placed levels to the floorplan and scan targets
-ci-checks: ci-flow
+ci-checks:
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin
