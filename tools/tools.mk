@@ -157,3 +157,100 @@ check-tools:
 	  command -v $$tool > /dev/null || { echo "check-tools: $$tool is not installed"; exit 1; }; \
 	done
 	@echo "check-tools: $(SYNTH) $(LAYOUT) $(SIMULATE) $(EQUIV) found"
+
+# ---------------------------------------------------------------------------
+# Project checks run in the simulator
+# ---------------------------------------------------------------------------
+# scripts/checks.mk holds the other rules of these checks. Other makefiles may use:
+#   SIM_CELL_MODELS                      the kit's cell models for every threshold voltage
+#   SCAN_CHAINS_TILE, SCAN_CHAINS_TOP    chain tables that scripts/scan_chains.tcl writes for the bench
+#   CHECK_THREADS                        threads of the compiled simulation's build
+# and the targets check-scan-tile, check-scan-top, check-reset-rtl, check-reset-netlist and check-reset-layout,
+# with the cases that must fail: check-scan-gate-disabled, check-scan-enable-at-speed and check-reset-missing.
+
+SIM_CELL_MODELS  = build/checks/asap7_cells.v
+SIM_SRAM_MODEL   = rtl/model/fakeregfile_64x64.sv
+SCAN_CHAINS_TILE = build/raster_tile/checks/chains.svh
+SCAN_CHAINS_TOP  = build/raster_partition/checks/chains.svh
+CHECK_THREADS   ?= 4
+SIM_FOUR_STATE   = $(SIMULATE) sim -nospecify --seed 1
+SIM_COMPILED     = $(SIMULATE) verilate --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style
+
+.PHONY: check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-reset-layout
+.PHONY: check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing
+
+# Run the four-state simulator on a bench, which passes on exit 0 and its own PASS line: $(1) log, $(2) arguments
+define four_state_run
+	@mkdir -p $(dir $(1))
+	@start=$$(date +%s); set -o pipefail; \
+	  $(SIM_FOUR_STATE) $(2) 2>&1 | tee $(1) | grep -E "^(scan shift|reset check|ERROR)"; status=$$?; \
+	  echo "$@: exit $$status after $$(( $$(date +%s) - start )) s, log in $(1)"; \
+	  if [ $$status -ne 0 ] || ! grep -q ": PASS" $(1); then exit 1; fi
+endef
+
+# Shift through the tile's chains, in four states from an unknown start
+check-scan-tile: $(SCAN_CHAINS_TILE) $(SIM_CELL_MODELS)
+	@echo "$@: build/raster_tile/$(CHECK_STAGE)/raster_tile.v"
+	$(call four_state_run,build/raster_tile/checks/scan_shift.log,--top scan_shift_tb -I $(dir $(SCAN_CHAINS_TILE)) \
+	  -v $(SIM_CELL_MODELS) build/raster_tile/$(CHECK_STAGE)/raster_tile.v scripts/scan_shift_tb.sv)
+
+# Shift through the partition's chains, with the tile's netlist in each of its copies
+# The partition holds about 500,000 cells, which the four-state simulator took 22 minutes to shift
+# through, so this level runs compiled in two states from a random start, in about 5 minutes.
+TOP_SCAN_SIM = build/raster_partition/checks/scan_sim
+check-scan-top: $(SCAN_CHAINS_TOP) $(SIM_CELL_MODELS)
+	@echo "$@: build/raster_partition/$(CHECK_STAGE)/raster_partition.v with build/raster_tile/$(CHECK_STAGE)/raster_tile.v"
+	@echo "$@: compiling, log in $(TOP_SCAN_SIM)/build.log"
+	@rm -rf $(TOP_SCAN_SIM) && mkdir -p $(TOP_SCAN_SIM)
+	@start=$$(date +%s); \
+	  $(SIM_COMPILED) --top-module scan_shift_tb -Mdir $(TOP_SCAN_SIM) -I$(dir $(SCAN_CHAINS_TOP)) \
+	    $(SIM_CELL_MODELS) $(SIM_SRAM_MODEL) build/raster_tile/$(CHECK_STAGE)/raster_tile.v \
+	    build/raster_partition/$(CHECK_STAGE)/raster_partition.v scripts/scan_shift_tb.sv \
+	    > $(TOP_SCAN_SIM)/build.log 2>&1 || { tail -n 20 $(TOP_SCAN_SIM)/build.log; exit 1; }; \
+	  echo "$@: compiled in $$(( $$(date +%s) - start )) s"
+	@start=$$(date +%s); set -o pipefail; \
+	  $(TOP_SCAN_SIM)/Vscan_shift_tb +verilator+seed+1 2>&1 | tee $(TOP_SCAN_SIM)/scan_shift.log | grep -E "^(scan shift|.*Error)"; \
+	  status=$$?; echo "$@: exit $$status after $$(( $$(date +%s) - start )) s, log in $(TOP_SCAN_SIM)/scan_shift.log"; \
+	  if [ $$status -ne 0 ] || ! grep -q "^scan shift: PASS" $(TOP_SCAN_SIM)/scan_shift.log; then exit 1; fi
+
+# Show that the shift simulation fails on a tile whose clock gate ignores scan_en
+check-scan-gate-disabled: $(SCAN_CHAINS_TILE) $(SIM_CELL_MODELS)
+	@tclsh tests/cases/scan_gate_disabled.tcl build/raster_tile/$(CHECK_STAGE)/raster_tile.v build/raster_tile/checks/gate_disabled.v
+	@! $(SIM_FOUR_STATE) --top scan_shift_tb -I $(dir $(SCAN_CHAINS_TILE)) -v $(SIM_CELL_MODELS) \
+	  build/raster_tile/checks/gate_disabled.v scripts/scan_shift_tb.sv > build/raster_tile/checks/gate_disabled.log 2>&1
+	@grep -h "scan shift: FAIL\|MISMATCH" build/raster_tile/checks/gate_disabled.log | head -n 3
+	@grep -q "scan shift: FAIL, [1-9][0-9]* mismatches" build/raster_tile/checks/gate_disabled.log
+	@echo "$@: the shift simulation failed, as it must"
+
+# Show that the bench refuses a scan_en change while the clocks run at speed
+check-scan-enable-at-speed: $(SCAN_CHAINS_TILE) $(SIM_CELL_MODELS)
+	@! $(SIM_FOUR_STATE) --top scan_shift_tb -I $(dir $(SCAN_CHAINS_TILE)) -v $(SIM_CELL_MODELS) \
+	  build/raster_tile/$(CHECK_STAGE)/raster_tile.v scripts/scan_shift_tb.sv +scan_en_at_speed \
+	  > build/raster_tile/checks/scan_en_at_speed.log 2>&1
+	@grep -h "not both at the shift period\|before scan_en had settled" build/raster_tile/checks/scan_en_at_speed.log | head -n 3
+	@grep -q "not both at the shift period" build/raster_tile/checks/scan_en_at_speed.log
+	@echo "$@: the scan_en timing check failed, as it must"
+
+# Release both resets and check the partition's control outputs, on the RTL and on the synthesized netlists
+check-reset-rtl: $(SIM_CELL_MODELS)
+	$(call four_state_run,build/raster_partition/checks/reset_rtl.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	  $(TOP_RTL) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv)
+
+check-reset-netlist: $(SIM_CELL_MODELS) $(TILE_NETLIST) $(TOP_NETLIST)
+	$(call four_state_run,build/raster_partition/checks/reset_netlist.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	  -v $(SIM_SRAM_MODEL) $(TILE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv)
+
+# Repeat it on the layout's netlists, with scan flops and repair buffers; the chain table stands for both layouts
+check-reset-layout: $(SCAN_CHAINS_TOP) $(SIM_CELL_MODELS)
+	$(call four_state_run,build/raster_partition/checks/reset_layout.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	  -v $(SIM_SRAM_MODEL) build/raster_tile/$(CHECK_STAGE)/raster_tile.v \
+	  build/raster_partition/$(CHECK_STAGE)/raster_partition.v scripts/reset_x_tb.sv)
+
+# Show that the reset check fails when the register reset never comes
+check-reset-missing: $(SIM_CELL_MODELS)
+	@mkdir -p build/raster_partition/checks
+	@! $(SIM_FOUR_STATE) --top reset_x_tb -v $(SIM_CELL_MODELS) $(TOP_RTL) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv \
+	  +no_register_reset > build/raster_partition/checks/reset_missing.log 2>&1
+	@grep -h "ERROR" build/raster_partition/checks/reset_missing.log | head -n 3
+	@grep -q "cfg_awready is x" build/raster_partition/checks/reset_missing.log
+	@echo "$@: the reset check failed, as it must"
