@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -50,3 +51,4 @@ ci-early:
 # Hold the placed levels to the floorplan and scan targets
 ci-checks:
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin
+	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-gate-disabled
