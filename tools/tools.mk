@@ -100,14 +100,17 @@ $(TILE_NETLIST): $(TILE_SYNTH_DIR)/inputs.sha256
 	@grep -h "FLOW-040\|PROOF-001\|ERROR\|^synth: .* done" $(@D)/synth.log
 
 # Top synthesis
-# The tile is a black box until its layout gives a slow view, which then times its pins.
+# The tile's pins are timed by the slow view of its placed layout, so the top is synthesized after the tile.
 TOP_SYNTH_DIR = build/raster_partition/synth
 TOP_NETLIST   = $(TOP_SYNTH_DIR)/raster_partition.v
-TOP_MACRO_LIBS = $(SRAM_LIB) $(wildcard $(TILE_LIB_SLOW))
+TOP_MACRO_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
 
 synth-top: $(TOP_NETLIST)
 
-$(TOP_SYNTH_DIR)/inputs.sha256: FORCE
+$(TILE_LIB_SLOW): build/raster_tile/abstract/raster_tile.lef
+	@test -f $@
+
+$(TOP_SYNTH_DIR)/inputs.sha256: FORCE $(TILE_LIB_SLOW)
 	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(TOP_MACRO_LIBS) tools/synth.tcl,$(SYNTH_SETTINGS) $(TOP_PARAMETERS))
 
 $(TOP_NETLIST): export SYNTH_TOP = raster_partition
