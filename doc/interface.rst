@@ -593,8 +593,12 @@ Command handshake
 A write to ``COMMAND`` is accepted with OKAY when ``STATUS.busy`` is 0 and the
 core is out of reset. ``STATUS.busy`` rises with the write response and
 ``STATUS.error`` and ``STATUS.aborted`` clear. A write to ``COMMAND`` while
-``busy`` is 1, while the core is in reset, or in the first 8 register clock
-cycles after ``rst_n`` rises, answers SLVERR and changes nothing. ``busy`` stays 1 until the command's own end, even across a register
+``busy`` is 1 or while the core is in reset answers SLVERR and changes nothing.
+The core leaves reset through a short pipeline, so a write in the first 8
+register clock cycles after ``rst_n`` rises may also be refused; from the ninth
+cycle on, a write to an idle partition is accepted. The order between a
+command and a core reset that meet in one register cycle is free: the command
+is either refused, or accepted and then ended as aborted. ``busy`` stays 1 until the command's own end, even across a register
 reset.
 
 Meeting requests

@@ -37,9 +37,10 @@ module raster_partition_tb;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // Core cycles that the bench waits for a port to take a transfer after a reset, and during which
-  // COMMAND still answers SLVERR after a core reset (eight register cycles and some margin)
+  // COMMAND may still answer SLVERR after a core reset (eight register cycles and some margin)
   localparam int READY_RISE_LIMIT = 32;
   localparam int COMMAND_GUARD_CYCLES = 20;
+  localparam int COMMAND_GUARD_REGISTER_CYCLES = 8;
 
   raster_bench_if bus ();
 
@@ -145,6 +146,8 @@ module raster_partition_tb;
     int           core_reset_cycles = 0;
     int           core_run_cycles = 0;
     int           command_write_phase = 0;
+    longint       core_release_edge = 0;
+    longint       last_write_edge = 0;
 
     // Counter shadows since PERF_CLEAR or the core reset
     longint shadow_triangles = 0;
@@ -333,8 +336,12 @@ module raster_partition_tb;
       end else begin
         core_reset_cycles = 0;
         core_run_cycles++;
-        if (vif.reg_clk && vif.cfg_wvalid && vif.cfg_wready)
+        if (core_run_cycles == 1)
+          core_release_edge = vif.cycle;
+        if (vif.reg_clk && vif.cfg_wvalid && vif.cfg_wready) begin
           command_write_phase = beats_in_triangle;
+          last_write_edge = vif.cycle;
+        end
         ready_low_run = vif.prim_ready ? 0 : ready_low_run + 1;
         if (vif.prim_valid && !vif.prim_ready)
           shadow_stalls++;
@@ -465,6 +472,14 @@ module raster_partition_tb;
       depth_pitch = new_depth_pitch & 32'h00FF_FF00;
     endtask
 
+    // Find y such that x*y/255 lies just above (side 0) or just below (side 1) a rounding boundary
+    function int boundary_partner(int x, int side);
+      for (int y = 0; y < 256; y++)
+        if ((x * y + 127) % 255 == (side == 0 ? 0 : 254))
+          return y;
+      return -1;
+    endfunction
+
     // Pick two separate surfaces at random
     task program_random_surfaces();
       longint base_a;
@@ -490,14 +505,9 @@ module raster_partition_tb;
       clear_color_value = color_value;
     endtask
 
-    // Arm the tracker and write COMMAND
-    task issue_command(input int op, input bit depth_select, input bit color_select,
-                       input logic [1:0] expected = RESP_OKAY, input string rule = "cmd.accepted");
-      logic [1:0] response;
-      bit completed;
-      bit armed;
-      armed = 0;
-      if (expected == RESP_OKAY && op >= 1 && op <= 3 && (depth_select || color_select)) begin
+    // Arm the command tracker for a command with work to do
+    function bit arm_command(int op, bit depth_select, bit color_select);
+      if (op >= 1 && op <= 3 && (depth_select || color_select)) begin
         command_op = op;
         command_depth = depth_select;
         command_color = color_select;
@@ -519,8 +529,18 @@ module raster_partition_tb;
           for (int y = 0; y < bin_rows; y++)
             command_rows[s][y] = 0;
         command_state = COMMAND_WAITING;
-        armed = 1;
+        return 1;
       end
+      return 0;
+    endfunction
+
+    // Write COMMAND with the tracker armed
+    task issue_command(input int op, input bit depth_select, input bit color_select,
+                       input logic [1:0] expected = RESP_OKAY, input string rule = "cmd.accepted");
+      logic [1:0] response;
+      bit completed;
+      bit armed;
+      armed = (expected == RESP_OKAY) ? arm_command(op, depth_select, color_select) : 0;
       l2.clear_statistics();
       cfg.write(REG_COMMAND, {26'h0, color_select, depth_select, 2'b00, op[1:0]}, response, completed);
       check(completed && response == expected, rule,
@@ -895,6 +915,53 @@ module raster_partition_tb;
       return t;
     endfunction
 
+    // Triangle with a top, a left and a bottom edge that each have one coefficient bit set and zeros on
+    // pixel centres. The rows and column move in where C would not fit in 32 bits.
+    function triangle_t one_bit_triangle(int bit_index, int slot, int group, int index);
+      draw_state_t st;
+      triangle_t t;
+      longint step;
+      longint reach;
+      int top_row;
+      int bottom_row;
+      int left_column;
+      step = longint'(1) << bit_index;
+      reach = (longint'(1) << 31) / step;
+      top_row = 6 * ((bit_index + slot) % 7) + 2 * group + (bit_index + group) % 2;
+      while (top_row > reach && top_row >= 6)
+        top_row -= 6;
+      if (top_row > reach)
+        top_row = int'(reach);
+      left_column = 8 * ((bit_index + group) % 7) + 2 * ((bit_index + slot + group) % 4) + (bit_index + slot) % 2;
+      while (left_column > reach && left_column >= 8)
+        left_column -= 8;
+      if (left_column > reach)
+        left_column = int'(reach);
+      bottom_row = top_row + 5;
+      st = base_state();
+      st.zpass_op = OP_INCR_WRAP;
+      t = '0;
+      t.state = st;
+      t.state.xmin = (left_column > 0) ? left_column - 1 : 0;
+      t.state.xmax = (left_column + 9 < 63) ? left_column + 9 : 63;
+      t.state.ymin = (top_row > 0) ? top_row - 1 : 0;
+      t.state.ymax = (bottom_row + 1 < 47) ? bottom_row + 1 : 47;
+      t.edges[slot] = make_edge(0, int'(step), int'(-step * top_row));
+      t.edges[(slot + 1) % 3] = make_edge(int'(step), 0, int'(-step * left_column));
+      if (bottom_row < reach)
+        t.edges[(slot + 2) % 3] = make_edge(0, int'(-step), int'(step * bottom_row));
+      else
+        t.edges[(slot + 2) % 3] = make_edge(0, -256, 256 * bottom_row);
+
+      // Check that the zeros fall on the corner pixel and the row below the region
+      check(pixel_covered(t, left_column, top_row) && !pixel_covered(t, left_column, bottom_row) &&
+            (left_column == 0 || !pixel_covered(t, left_column - 1, top_row)) &&
+            (top_row == 0 || !pixel_covered(t, left_column, top_row - 1)),
+            "edges.model_one_bit_edges", $sformatf("bit %0d slot %0d: corner (%0d, %0d)", bit_index, slot,
+                                                   left_column, top_row));
+      return flat_color(t, 32'(index * 32'h0103_0507));
+    endfunction
+
     function triangle_t flat_depth(triangle_t t, int depth);
       t.depth.a = 0;
       t.depth.b = 0;
@@ -1204,6 +1271,13 @@ module raster_partition_tb;
               $sformatf("%0d pixels drawn twice, %0d never", both, neither));
       end
 
+      // Put one coefficient bit of a top, left and bottom edge in every edge slot and quad-row group
+      note("diagonal: 279 triangles whose edges have one coefficient bit set");
+      for (int bit_index = 0; bit_index < 31; bit_index++)
+        for (int slot = 0; slot < 3; slot++)
+          for (int group = 0; group < 3; group++)
+            send_triangle(one_bit_triangle(bit_index, slot, group, 9 * bit_index + 3 * slot + group));
+
       // Boxes at the edges of the bin
       begin
         draw_state_t st;
@@ -1386,6 +1460,53 @@ module raster_partition_tb;
         compare_surfaces(1, 1, $sformatf("functions.round%0d", round));
       end
 
+      // Load destination colours that sit just on either side of the rounding boundary of x*y/255
+      // against the source value at each pixel, then blend one triangle over the bin with the
+      // destination term alone and with the source term alone. The source plane is an unusual value,
+      // chosen so that every tile, pixel position and channel meets many such pairs.
+      for (int pass = 0; pass < 2; pass++) begin
+        draw_state_t st;
+        triangle_t t;
+        note($sformatf("functions: rounding of the %s term on boundary pairs",
+                       pass == 0 ? string'("destination") : string'("source")));
+        st = base_state();
+        st.blend_enable = 1;
+        st.src_factor = (pass == 0) ? FACTOR_ZERO : FACTOR_DST_COLOR;
+        st.dst_factor = (pass == 0) ? FACTOR_SRC_ALPHA : FACTOR_ZERO;
+        t = box_triangle(0, 63, 0, 47, st);
+        for (int k = 0; k < 4; k++) begin
+          t.color[k].a = 24'd11973;
+          t.color[k].b = 24'd5905;
+          t.color[k].c = 24'd58049;
+        end
+        for (int y = 0; y < bin_rows; y++)
+          for (int beat = 0; beat < 8; beat++) begin
+            longint line;
+            bit [255:0] data;
+            for (int i = 0; i < 8; i++) begin
+              int x;
+              bit [31:0] source;
+              x = 8 * beat + i;
+              source = pixel_color(t, x, y);
+              for (int c = 0; c < 4; c++) begin
+                int partner;
+                partner = boundary_partner(int'(pass == 0 ? source[31:24] : source[8*c +: 8]),
+                                           ((x >> 1) + (y >> 1) + c) % 2);
+                data[32*i + 8*c +: 8] = (partner >= 0) ? 8'(partner) : 8'(random32());
+              end
+            end
+            line = row_address(color_base, color_pitch, y, beat) >> 5;
+            l2.memory[line] = data;
+            model.l2_line[line] = data;
+            model.l2_unknown[line] = 8'h00;
+          end
+        run_command(OP_LOAD, 0, 1);
+        send_triangle(t);
+        wait_idle("functions.drains");
+        run_command(OP_RESOLVE, 0, 1);
+        compare_surfaces(0, 1, pass == 0 ? "functions.rounding_destination_term" : "functions.rounding_source_term");
+      end
+
       // Check that the stimulus reached every function
       for (int f = 0; f < 8; f++) begin
         if (f != FUNC_NEVER) begin
@@ -1504,7 +1625,9 @@ module raster_partition_tb;
           send_triangle(t);
         end
 
-      // Mix blended and opaque quads over the quads of one tile row
+      // Mix blended and opaque quads over the quads of one tile row. Only a blended quad needs the stored
+      // colour. An opaque quad that reads it anyway uses none of the data, so a colour read enable that is
+      // stuck on changes no port and is accepted as unobservable, costing only power.
       for (int i = 0; i < 48; i++) begin
         draw_state_t st;
         triangle_t t;
@@ -1707,6 +1830,50 @@ module raster_partition_tb;
       check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the last response");
       compare_surfaces(1, 0, "bin.resolve_during_refused_commands");
       reg_write(REG_IRQ_STATUS, 32'h7);
+
+      // Offer a colour clear again and again while a depth clear or an empty command runs, so that the
+      // first one taken falls in the first register cycles after the other ends. An empty command ends a
+      // register cycle or two sooner if the register block drops its request before the core answers,
+      // which the specification leaves free, so that fault is accepted as unobservable here.
+      note("bin: colour clears offered until the running command ends");
+      l2.aw_ready_percent = 100;
+      l2.w_ready_percent = 100;
+      cfg.skew_percent = 0;
+      cfg.response_stall_percent = 0;
+      for (int round = 0; round < 9; round++) begin
+        logic [1:0] response;
+        bit completed;
+        int refused;
+        longint refused_edge;
+        set_clear_values(random32(), random32());
+        if (round < 3)
+          issue_command(OP_CLEAR, 1, 0);
+        else
+          issue_command(round % 2 == 0 ? 0 : OP_CLEAR, round % 2 == 0, 0);
+        refused_edge = last_write_edge;
+        refused = 0;
+        forever begin
+          repeat (round < 3 ? round : round - 3) @(posedge vif.reg_clk);
+          cfg.write(REG_COMMAND, {26'h0, 1'b1, 1'(round % 2), 4'h1}, response, completed);
+          if (!completed || response != RESP_SLVERR || refused == 100)
+            break;
+          refused++;
+          refused_edge = last_write_edge;
+        end
+        check(completed && response == RESP_OKAY, "handshake.command_after_end_okay",
+              $sformatf("COMMAND answered %b after %0d refusals", response, refused));
+        note($sformatf("bin: clear taken after %0d refusals, %0d register cycles after the last", refused,
+                       int'(last_write_edge - refused_edge) / 2));
+        void'(arm_command(OP_CLEAR, round % 2, 1));
+        wait_not_busy("handshake.command_after_end_completes", status, 600);
+        check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the clear ended");
+        expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "irq.done_on_command_end");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+      end
+      cfg.response_stall_percent = 20;
+      cfg.skew_percent = 30;
+      run_command(OP_RESOLVE, 1, 1);
+      compare_surfaces(1, 1, "bin.back_to_back_commands");
     endtask
 
     // Commands written while triangles stream, at every beat phase
@@ -1779,6 +1946,42 @@ module raster_partition_tb;
       for (int p = 0; p < 3; p++)
         check(phase_seen[p] > 0, "streamcmd.every_beat_phase", $sformatf("no command written at beat phase %0d", p));
       wait_idle("streamcmd.drains");
+
+      // Give each tile in turn a backlog of tall one-column triangles right before a depth clear. They
+      // cover only the tile's last quad row and three of them cover nothing, so the tile's back end
+      // drains while its scan still holds triangles. The clear must wait for the whole backlog, and the
+      // depth function alternates with the clear value so that a triangle drawn after it fails its test.
+      note("streamcmd: depth clears behind a backlog of triangles that one tile draws");
+      set_clear_values(32'h00FF_FFFF, 32'h0000_0000);
+      run_command(OP_CLEAR, 1, 0);
+      for (int tile = 0; tile < num_tiles; tile++) begin
+        int rows_per_tile;
+        int qx;
+        int qy;
+        logic [31:0] status;
+        rows_per_tile = num_tiles / 4;
+        qx = 28 + tile % 4;
+        qy = (24 / rows_per_tile - 1) * rows_per_tile + tile / 4;
+        for (int i = 0; i < 6; i++) begin
+          draw_state_t st;
+          triangle_t t;
+          st = base_state();
+          st.depth_func = (tile % 2 == 0) ? FUNC_LESS : FUNC_GREATER;
+          st.zpass_op = OP_INCR_WRAP;
+          t = box_triangle(2 * qx, 2 * qx + 1, 0, 47, st);
+          t.edges[0] = make_edge(0, 256, 128 - 512 * qy);
+          t.edges[1] = make_edge(0, -256, 512 * qy + 384);
+          if (i >= 2 && i < 5)
+            t.edges[2] = make_edge(0, 0, -1);
+          t = flat_color(flat_depth(t, 24'h80_0000), random32());
+          send_triangle(t);
+        end
+        set_clear_values((tile % 2 == 0) ? 32'h0000_0000 : 32'h00FF_FFFF, 32'h0000_0000);
+        issue_command(OP_CLEAR, 1, 0);
+        wait_not_busy("streamcmd.command_completes", status);
+        check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+      end
       run_command(OP_RESOLVE, 1, 1);
       compare_surfaces(1, 1, "streamcmd.image");
     endtask
@@ -1836,6 +2039,63 @@ module raster_partition_tb;
         wait_idle("throughput.drains");
         check_counters("throughput");
       end
+
+      // Send one-quad triangles along the bin's edges, one column class or quad-row group at a time, so
+      // that every other tile of that class or group must pass them by on its bounding-box test alone
+      clear_counters();
+      note("throughput: one-quad triangles along the edges of the bin, 7 lanes of 30");
+      for (int lane = 0; lane < 7; lane++) begin
+        first_beat_cycle = -1;
+        for (int i = 0; i < 30; i++) begin
+          draw_state_t st;
+          int qx;
+          int qy;
+          st = base_state();
+          st.zpass_op = OP_INCR_WRAP;
+          if (lane < 4) begin
+            qx = 4 * random_range(0, 7) + lane;
+            qy = (i % 2 == 0) ? 0 : 23;
+          end else begin
+            qx = (i % 2 == 0) ? 0 : 31;
+            qy = 3 * random_range(0, 7) + lane - 4;
+          end
+          send_triangle(random_color(box_triangle(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, st), 4096 * 8));
+        end
+        rate = 30.0 / real'(last_beat_cycle - first_beat_cycle + 1);
+        note($sformatf("throughput: lane %0d took %0.3f triangles a cycle", lane, rate));
+        check(rate >= 0.95 / 3.0, "throughput.edge_triangle_rate",
+              $sformatf("lane %0d: %0.3f triangles a cycle against the port's 0.333", lane, rate));
+      end
+      wait_idle("throughput.drains");
+      check_counters("edge lanes");
+
+      // Keep the four tiles of one quad-row group busy with an eight-quad strip while two one-quad
+      // triangles of the other groups pass; tiles that queue triangles their lattice misses fall behind
+      clear_counters();
+      first_beat_cycle = -1;
+      note("throughput: 40 eight-quad strips, each followed by two one-quad triangles of other rows");
+      for (int i = 0; i < 40; i++) begin
+        draw_state_t st;
+        int group;
+        int qy;
+        group = i % 3;
+        qy = 3 * random_range(0, 7) + group;
+        st = base_state();
+        st.zpass_op = OP_INCR_WRAP;
+        send_triangle(random_color(box_triangle(0, 63, 2 * qy, 2 * qy + 1, st), 4096 * 8));
+        for (int j = 1; j <= 2; j++) begin
+          int qx;
+          qx = random_range(0, 31);
+          qy = 3 * random_range(0, 7) + (group + j) % 3;
+          send_triangle(random_color(box_triangle(2 * qx, 2 * qx + 1, 2 * qy, 2 * qy + 1, st), 4096 * 8));
+        end
+      end
+      rate = 120.0 / real'(last_beat_cycle - first_beat_cycle + 1);
+      $display("FIGURE busy_tile_triangles_per_cycle %0.3f", rate);
+      check(rate >= 0.95 / 3.0, "throughput.busy_tile_rate",
+            $sformatf("%0.3f triangles a cycle against the port's 0.333", rate));
+      wait_idle("throughput.drains");
+      check_counters("busy tiles");
       run_command(OP_RESOLVE, 1, 1);
       compare_surfaces(1, 1, "throughput.image");
     endtask
@@ -1849,6 +2109,69 @@ module raster_partition_tb;
       wait_cycles(length);
       vif.rst_n <= 1;
       core_release_cycle = vif.cycle + 1;
+    endtask
+
+    // Reset the core from a register edge, wait some register cycles and write a colour clear, which
+    // may answer SLVERR in the guard after the reset and otherwise must run to its end
+    task command_after_core_reset(int length, int delay);
+      logic [1:0] response;
+      logic [31:0] status;
+      bit completed;
+      int offset;
+      @(posedge vif.reg_clk);
+      pulse_core_reset(length);
+      repeat (delay) @(posedge vif.reg_clk);
+      void'(arm_command(OP_CLEAR, 0, 1));
+      cfg.write(REG_COMMAND, 32'h21, response, completed);
+      offset = int'(last_write_edge - core_release_edge) / 2 + 1;
+      note($sformatf("COMMAND taken in register cycle %0d after the core reset answered %b", offset, response));
+      // Inside the guard the core may still be leaving reset, so either answer is allowed
+      if (offset <= COMMAND_GUARD_REGISTER_CYCLES)
+        check(completed && (response == RESP_SLVERR || response == RESP_OKAY),
+              "handshake.command_guard_after_core_reset",
+              $sformatf("COMMAND in register cycle %0d after the core reset answered %b", offset, response));
+      else
+        check(completed && response == RESP_OKAY, "handshake.command_after_guard_okay",
+              $sformatf("COMMAND in register cycle %0d after the core reset answered %b", offset, response));
+      if (response != RESP_OKAY) begin
+        command_state = COMMAND_IDLE;
+        expect_register(REG_STATUS, 32'h1, 32'h0, "handshake.refused_command_no_effect");
+        return;
+      end
+      wait_not_busy("handshake.command_after_core_reset_completes", status, 600);
+      check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the clear ended");
+      expect_register(REG_IRQ_STATUS, 32'h1, 32'h1, "irq.done_on_command_end");
+      reg_write(REG_IRQ_STATUS, 32'h7);
+    endtask
+
+    // Write a colour clear and start a core reset some core cycles after the write is offered. A clear
+    // that is taken must end aborted, and one that is refused must leave no trace.
+    task command_around_core_reset(int lead);
+      logic [1:0] response;
+      logic [31:0] status;
+      logic [31:0] irq_status;
+      bit completed;
+      @(posedge vif.reg_clk);
+      void'(arm_command(OP_CLEAR, 0, 1));
+      fork
+        cfg.write(REG_COMMAND, 32'h21, response, completed);
+        begin
+          wait_cycles(lead);
+          pulse_core_reset(8);
+        end
+      join
+      if (response != RESP_OKAY)
+        command_state = COMMAND_IDLE;
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      wait_not_busy("handshake.command_around_core_reset_ends", status, 600);
+      reg_read(REG_IRQ_STATUS, irq_status);
+      note($sformatf("COMMAND offered %0d cycles before a core reset answered %b, IRQ_STATUS %h", lead, response,
+                     irq_status));
+      check(completed && (response == RESP_OKAY || response == RESP_SLVERR), "handshake.command_around_core_reset",
+            $sformatf("COMMAND answered %b", response));
+      check(irq_status[2] == (response == RESP_OKAY) && !irq_status[0], "handshake.command_around_core_reset",
+            $sformatf("COMMAND answered %b, IRQ_STATUS %h", response, irq_status));
+      reg_write(REG_IRQ_STATUS, 32'h7);
     endtask
 
     // Core reset alone in mid-triangle and mid-command
@@ -1915,6 +2238,19 @@ module raster_partition_tb;
               $sformatf("bench counted %0d drops and %0d triangles", shadow_drops, shadow_triangles));
       end
 
+      // Reset the core while every tile writes quads, so that no partial count survives the reset
+      note("reset: core reset with every tile writing quads");
+      for (int i = 0; i < 3; i++) begin
+        draw_state_t st;
+        st = base_state();
+        st.zpass_op = OP_INCR_WRAP;
+        send_triangle(random_color(full_bin_triangle(st), 4096 * 8));
+      end
+      wait_cycles(40);
+      pulse_core_reset(8);
+      wait_cycles(COMMAND_GUARD_CYCLES);
+      check_counters("after a core reset in mid-draw", 0);
+
       // Cut triangles in flight, then clear
       note("reset: core reset with triangles in flight");
       for (int i = 0; i < 6; i++) begin
@@ -1928,6 +2264,16 @@ module raster_partition_tb;
       issue_command(OP_CLEAR, 1, 1, RESP_SLVERR, "reset.command_guard_after_core_reset");
       wait_cycles(COMMAND_GUARD_CYCLES);
       run_command(OP_CLEAR, 1, 1);
+
+      // Write COMMAND in each register cycle after a core reset, the reset ending on either clock phase
+      note("reset: COMMAND written in each register cycle after a core reset");
+      cfg.skew_percent = 0;
+      for (int phase = 0; phase < 2; phase++)
+        for (int delay = 0; delay < 11; delay++)
+          command_after_core_reset(8 + phase, delay);
+      for (int lead = 0; lead < 8; lead++)
+        command_around_core_reset(lead);
+      cfg.skew_percent = 30;
 
       // Command pending behind an unfinished triangle
       note("reset: core reset with a command pending");
