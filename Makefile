@@ -46,7 +46,8 @@ ci-flow:
 # Hold each level's constraints and taps to the limits before routing
 ci-early:
 	$(SIGNOFF) run $(TILE_CONFIG) --early build/raster_tile/legalize/raster_tile.def --out build/ci/tile_early
-	$(SIGNOFF) run $(TOP_CONFIG) --early build/raster_partition/legalize/raster_partition.def --out build/ci/top_early
+	$(SIGNOFF) run $(TOP_CONFIG) --early build/raster_partition/legalize/raster_partition.def -D tile_views=build/raster_tile/abstract \
+	  --out build/ci/top_early
 
 # Hold the placed levels to the floorplan and scan targets
 ci-checks:

@@ -10,8 +10,15 @@ TILE_VIEWS_SDC ?= constraints/raster_tile_views.sdc
 TOP_SDC ?= constraints/raster_partition.sdc
 PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 CHECK_RUN ?= openroad -no_init -exit
+PYTHON_EXE ?= python3
+SIGNOFF ?= signoff
 
 TILE_ABSTRACT = build/raster_tile/abstract
+TILE_VIEWS_DIR = build/raster_tile/views
+
+# Views of the tile that the top reads: the placed tile's abstract for the early flow, and the
+# routed tile's views for the final flow, which final-top selects
+TILE_VIEWS ?= $(TILE_ABSTRACT)
 
 # Scripts of each stage
 floorplan_tile_scripts = flow/tile_floorplan.tcl flow/floorplan_tools.tcl flow/make_tracks.tcl
@@ -28,33 +35,52 @@ scan_top_scripts = flow/scan_swap.tcl
 place_top_scripts = flow/place.tcl
 stitch_top_scripts = flow/scan_stitch.tcl
 legalize_top_scripts = flow/legalize.tcl
+cts_tile_scripts = flow/tile_cts.tcl flow/report_tools.tcl
+groute_tile_scripts = flow/groute.tcl flow/report_tools.tcl
+droute_tile_scripts = flow/droute.tcl
+fill_tile_scripts = flow/fill.tcl
+final_tile_scripts = flow/final.tcl flow/report_tools.tcl
+cts_top_scripts = flow/top_cts.tcl flow/report_tools.tcl
+groute_top_scripts = flow/groute.tcl flow/report_tools.tcl
+droute_top_scripts = flow/droute.tcl
+fill_top_scripts = flow/fill.tcl
+final_top_scripts = flow/final.tcl flow/report_tools.tcl
 
 # Settings passed to every stage of a level
 build/raster_tile/%: export DESIGN = raster_tile
 build/raster_tile/%: export NETLIST = $(TILE_NETLIST)
 build/raster_tile/%: export SDC = $(TILE_SDC)
 build/raster_tile/abstract/%: export SDC = $(TILE_VIEWS_SDC)
+build/raster_tile/views/%: export SDC = $(TILE_VIEWS_SDC)
 build/raster_partition/%: export DESIGN = raster_partition
 build/raster_partition/%: export NETLIST = $(TOP_NETLIST)
 build/raster_partition/%: export SDC = $(TOP_SDC)
-build/raster_partition/%: export TILE_LEF = $(TILE_ABSTRACT)/raster_tile.lef
-build/raster_partition/%: export TILE_LIB = $(TILE_ABSTRACT)/raster_tile_slow.lib
+build/raster_partition/%: export TILE_VIEWS := $(TILE_VIEWS)
 build/%: export PLATFORM_DIR = $(ASAP7_DIR)
 build/%: export FLOW_THREADS = $(THREADS)
 
+# Time the stages at SS, and from the clock tree on at SS and FF, so that hold is repaired at both
+# Every stage sets its corners, since a stage built for a later one would otherwise take the later one's.
+ROUTE_STAGES = cts groute droute fill final
+build/%: export CORNERS = SS
+$(foreach stage,$(ROUTE_STAGES),build/raster_tile/$(stage)/% build/raster_partition/$(stage)/%): export CORNERS = SS FF
+
 # Lines of a stage's log that make prints
-STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote)
+STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote|Slack at|TNS |Clock .* at|Register clock|Hold buffers|Router violations|Overflow|SRAM clock)
 
 # Inputs of every stage of a level
 FLOW_COMMON = flow/open_design.tcl flow/settings_asap7.tcl
 tile_inputs = $(FLOW_COMMON) flow/settings_raster_tile.tcl $(TILE_SDC)
-top_inputs = $(FLOW_COMMON) flow/settings_raster_partition.tcl $(TOP_SDC) $(TILE_ABSTRACT)/raster_tile.lef
+top_inputs = $(FLOW_COMMON) flow/settings_raster_partition.tcl $(TOP_SDC) build/raster_partition/tile_views.sha256
 
 # Rule of one stage: $(1) level, $(2) short name, $(3) stage, $(4) the stage's first input
 # Each stage reads the last stage's checkpoint and writes its own, with its log, into build/LEVEL/STAGE/.
+# The final stage's targets, final-tile and final-top, go on to the GDS and are written below.
 define layout_stage
+ifneq ($(3),final)
 .PHONY: $(3)-$(2)
 $(3)-$(2): build/$(1)/$(3)/$(1).odb
+endif
 
 build/$(1)/$(3)/$(1).odb: $$($(3)_$(2)_scripts) $$($(2)_inputs) $(4)
 	@mkdir -p $$(@D)
@@ -75,6 +101,11 @@ $(eval $(call layout_stage,raster_tile,tile,scan,build/raster_tile/pins/raster_t
 $(eval $(call layout_stage,raster_tile,tile,place,build/raster_tile/scan/raster_tile.odb))
 $(eval $(call layout_stage,raster_tile,tile,stitch,build/raster_tile/place/raster_tile.odb))
 $(eval $(call layout_stage,raster_tile,tile,legalize,build/raster_tile/stitch/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,cts,build/raster_tile/legalize/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,groute,build/raster_tile/cts/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,droute,build/raster_tile/groute/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,fill,build/raster_tile/droute/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,final,build/raster_tile/fill/raster_tile.odb))
 
 # Tile abstract and slow view for the top
 .PHONY: abstract-tile
@@ -90,6 +121,14 @@ $(TILE_ABSTRACT)/raster_tile.lef: flow/abstract.tcl $(tile_inputs) $(TILE_VIEWS_
 	done
 	@test -f $@
 
+# Record which tile views the top reads, by content, so that a change of views rebuilds the top
+# and an unchanged rebuild of them does not
+build/raster_partition/tile_views.sha256: FORCE $(TILE_VIEWS)/raster_tile.lef
+	@mkdir -p $(@D)
+	@sha256sum $(addprefix $(TILE_VIEWS)/raster_tile,.lef _slow.lib _typical.lib _fast.lib) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "tile views: $(TILE_VIEWS)"; fi
+FORCE:
+
 # Top stages
 $(eval $(call layout_stage,raster_partition,top,floorplan,$(TOP_NETLIST)))
 $(eval $(call layout_stage,raster_partition,top,pdn,build/raster_partition/floorplan/raster_partition.odb))
@@ -98,6 +137,62 @@ $(eval $(call layout_stage,raster_partition,top,scan,build/raster_partition/pins
 $(eval $(call layout_stage,raster_partition,top,place,build/raster_partition/scan/raster_partition.odb))
 $(eval $(call layout_stage,raster_partition,top,stitch,build/raster_partition/place/raster_partition.odb))
 $(eval $(call layout_stage,raster_partition,top,legalize,build/raster_partition/stitch/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,cts,build/raster_partition/legalize/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,groute,build/raster_partition/cts/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,droute,build/raster_partition/groute/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,fill,build/raster_partition/droute/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,final,build/raster_partition/fill/raster_partition.odb))
+
+# GDS of each level: the routed DEF with the cells' GDS, and at the top the tile's
+# The fakeregfile has no GDS and stays an empty cell.
+KIT_GDS = $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MERGE_GDS = $(PYTHON_EXE) flow/merge_gds.py --tech $(ASAP7_DIR)/KLayout/asap7.lyt
+
+build/raster_tile/final/raster_tile.gds: build/raster_tile/final/raster_tile.odb flow/merge_gds.py
+	@echo "gds-tile: flow/merge_gds.py, log in $(@D)/gds.log"
+	@$(MERGE_GDS) --def $(@D)/raster_tile.def --lef $(KIT_LEFS) --gds $(KIT_GDS) --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/gds.log
+
+build/raster_partition/final/raster_partition.gds: build/raster_partition/final/raster_partition.odb flow/merge_gds.py \
+  build/raster_tile/final/raster_tile.gds
+	@echo "gds-top: flow/merge_gds.py, log in $(@D)/gds.log"
+	@$(MERGE_GDS) --def $(@D)/raster_partition.def \
+	  --lef $(KIT_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(TILE_VIEWS)/raster_tile.lef \
+	  --gds $(KIT_GDS) build/raster_tile/final/raster_tile.gds --allow-empty 'fakeregfile_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/gds.log
+
+# Tile views for the top from the routed tile, each corner in a session of its own
+.PHONY: views-tile
+views-tile: $(TILE_VIEWS_DIR)/raster_tile.lef
+
+$(TILE_VIEWS_DIR)/raster_tile.lef: flow/views.tcl $(tile_inputs) $(TILE_VIEWS_SDC) build/raster_tile/final/raster_tile.odb
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  echo "views-tile: flow/views.tcl at $$corner, log in $(@D)/views_$$corner.log"; \
+	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=build/raster_tile/final/raster_tile.odb $(LAYOUT_RUN) flow/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -n 30 $(@D)/views_$$corner.log; rm -f $@; exit 1; }; \
+	  grep -hE '$(STAGE_SUMMARY)' $(@D)/views_$$corner.log; \
+	done
+	@test -f $@
+
+# Both levels to GDS, the top on the routed tile's views, then sign-off of each level
+.PHONY: final-tile final-top signoff-layout
+final-tile: build/raster_tile/final/raster_tile.gds
+
+final-top: views-tile
+	$(MAKE) TILE_VIEWS=$(TILE_VIEWS_DIR) TILE_LIB_SLOW=$(TILE_VIEWS_DIR)/raster_tile_slow.lib \
+	  build/raster_partition/final/raster_partition.gds
+
+signoff-layout:
+	$(MAKE) final-tile views-tile
+	$(MAKE) final-top
+	@status=0; \
+	  $(SIGNOFF) run signoff/raster_tile.toml || status=1; \
+	  $(SIGNOFF) run signoff/raster_partition.toml || status=1; \
+	  exit $$status
 
 # Floorplan and scan check of each placed level
 .PHONY: check-floorplan-tile check-floorplan-top pictures

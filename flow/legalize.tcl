@@ -2,6 +2,17 @@
 
 source flow/open_design.tcl
 
+# Put a buffer on every port that switches, so that no port net meets logic inside the level, and
+# keep the nets between the ports and their buffers, since later repairs would otherwise take some
+# of the buffers out again
+buffer_ports
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] == 1} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Repair slew, load and long wires, then setup with ideal clocks, and legalize
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length

@@ -103,7 +103,14 @@ foreach {clock range} $scan_chains {
     set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
     join_pins [$previous findITerm QN] [$latch findITerm D]
     [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-    $latch setLocation [[$previous getBBox] xMax] [[$previous getBBox] yMin]
+
+    # Place the latch beside its scan output pin: the last flop has half a period to reach the open
+    # latch, while the latch output has only the port's share of the period to reach the pin
+    set pin_box [[lindex [[$block findBTerm scan_out\[$chain\]] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$latch_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$latch_master getHeight])}]
+    $latch setLocation $x $y
     $latch setPlacementStatus PLACED
     drive_port scan_out\[$chain\] [$latch findITerm Q]
     puts "Chain $chain ($clock): [llength $band] flops"

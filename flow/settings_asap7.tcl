@@ -11,18 +11,32 @@ foreach vt $kit_vts {
 }
 set kit_sram_lef $kit_dir/lef/fakeregfile_64x64.lef
 
-# Liberty of one corner, the slow one (SS, 0.63 V, 100 C) unless a stage names TT or FF
-set kit_corner SS
-if {[info exists ::env(CORNER)]} {
-  set kit_corner $::env(CORNER)
-}
-set kit_corner_libs {}
-foreach vt $kit_vts {
-  foreach family {AO_ OA_ SIMPLE_ INVBUF_} {
-    lappend kit_corner_libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_${kit_corner}_nldm_*.lib.gz]
+# Return the cell Liberty files of one corner: SS, TT or FF
+proc kit_libs {corner} {
+  global kit_dir kit_vts
+  set libs {}
+  foreach vt $kit_vts {
+    foreach family {AO_ OA_ SIMPLE_ INVBUF_} {
+      lappend libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_${corner}_nldm_*.lib.gz]
+    }
+    lappend libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }
-  lappend kit_corner_libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${kit_corner}_nldm_220123.lib
+  return $libs
 }
+
+# Corners of a stage: the slow one (SS, 0.63 V, 100 C) unless the stage names others, such as
+# SS and FF for the hold repair after the clock tree; a view of one corner names that one alone
+set kit_corners SS
+if {[info exists ::env(CORNER)]} {
+  set kit_corners $::env(CORNER)
+} elseif {[info exists ::env(CORNERS)]} {
+  set kit_corners $::env(CORNERS)
+}
+set kit_corner [lindex $kit_corners 0]
+set kit_corner_libs [kit_libs $kit_corner]
+set kit_corner_names {SS slow TT typical FF fast}
+
+# The SRAM has a typical view only, which serves every corner under the SDC's 10% derate
 set kit_sram_lib $kit_dir/lib/NLDM/fakeregfile_64x64.lib
 
 # Rows and taps
@@ -51,6 +65,18 @@ set kit_m2_row_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 
 # Cells that repair never inserts
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQNx1_*}
+
+# Clock tree cells
+set kit_clock_buffers {BUFx12f_ASAP7_75t_L}
+
+# Fillers of every threshold voltage, since a gap takes the implant of its neighbours
+set kit_filler_cells {}
+foreach vt $kit_vts {
+  lappend kit_filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# Extraction rules of the routed metal
+set kit_extraction_rules $kit_dir/rcx_patterns.rules
 
 # Scan twins of the plain flops: D, CLK and QN keep their nets
 set kit_scan_twins {

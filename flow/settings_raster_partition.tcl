@@ -48,3 +48,27 @@ set lockup_latch DLLx1_ASAP7_75t_R
 # Placement
 set place_density 0.6
 set max_wire_length 150
+
+# Clock trees: BUFx12-class cells, and the SRAMs clocked ahead of the registers
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+set sram_clock_lead 80
+
+# Clock the register clock's lockup latch, which stands beside its scan output pin at the east edge,
+# 50 ps after the register block's registers: asked to balance it, the builder roots the whole register
+# clock tree in the middle of the die and brings reg_clk about 80 ps after clk at the crossing registers
+set register_lockup_lag 50
+set register_clock_tolerance 10
+
+# Keep each leaf cluster within 20 um: without a bound, leaves among the SRAMs spanned 60 um, and
+# their farthest registers missed the clock slew limit at TT
+set clock_cluster_diameter 20
+
+# Repair after the trees and after global routing
+set setup_margin 10
+set hold_margin 10
+
+# Global routing: capacity kept back on each layer for the detailed router, and the setup slack
+# below which the run stops before detailed routing
+set groute_stop_slack -200
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

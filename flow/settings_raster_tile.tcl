@@ -28,3 +28,17 @@ set max_wire_length 150
 # Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]
 set scan_chains {clk {0 15}}
 set lockup_latch DLLx1_ASAP7_75t_R
+
+# Clock tree: BUFx12-class cells, skew bounded so that port registers stay near the mean arrival
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 25
+
+# Repair after the tree and after global routing; the hold margin covers the few ps that flat
+# timing at the top reads worse than the tile alone
+set setup_margin 10
+set hold_margin 15
+
+# Global routing: capacity kept back on each layer for the detailed router, and the setup slack
+# below which the run stops before detailed routing
+set groute_stop_slack -200
+set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25}

@@ -20,11 +20,16 @@ sdc = ["constraints/raster_partition.sdc"]
 name = "fakeregfile_64x64"
 model = ["rtl/model/fakeregfile_64x64.sv"]
 
+# The routed tile's views; an early run on the placed top names the placed tile's abstract instead,
+# with -D tile_views=build/raster_tile/abstract
+[vars]
+tile_views = "build/raster_tile/views"
+
 [[macro]]
 name = "raster_tile"
-lef = "build/raster_tile/abstract/raster_tile.lef"
+lef = "$tile_views/raster_tile.lef"
 gds = "build/raster_tile/final/raster_tile.gds"
-lib = { slow = "build/raster_tile/abstract/raster_tile_slow.lib", typical = "build/raster_tile/abstract/raster_tile_typical.lib", fast = "build/raster_tile/abstract/raster_tile_fast.lib" }
+lib = { slow = "$tile_views/raster_tile_slow.lib", typical = "$tile_views/raster_tile_typical.lib", fast = "$tile_views/raster_tile_fast.lib" }
 
 # Interfaces in the shift mode, with the functional budgets
 [[timing.port]]
