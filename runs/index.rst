@@ -1,0 +1,134 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Timing is setup at SS (0.63 V,
+100 C) with the SDC's 30 ps uncertainty and 5% derate; before the clock tree
+the clocks are ideal. Hold is not timed before the clock tree. The routed tile
+(route-1) was built from the tile netlist of synth-1, before the third queue slot. Area is the
+standard-cell area without fill, taps or macros. Records of the runs that
+decided something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 9 9 8 9 7 10 12
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - tile
+     - synthesis
+     - -95.3
+     - 
+     - 
+     - 
+     - 
+     - 5,268
+     - ``synth_first.rst``
+   * - synth-1
+     - top
+     - synthesis
+     - -198.7
+     - 
+     - 
+     - 
+     - 
+     - 2,615
+     - ``synth_first.rst``
+   * - place-1
+     - tile
+     - legalized placement
+     - +14.4
+     - 0
+     - 
+     - none
+     - 
+     - 5,932
+     - ``place_first.rst``
+   * - place-1
+     - top
+     - legalized placement
+     - -157.1
+     - -459.8
+     - 
+     - 2.0% of die
+     - 
+     - 
+     - ``place_first.rst``
+   * - ci-1
+     - tile
+     - legalized placement
+     - +33.4
+     - 0
+     - 
+     - none
+     - 
+     - 5,936
+     - ``ci_first.rst``
+   * - ci-1
+     - top
+     - legalized placement
+     - -16.8
+     - -16.8
+     - 
+     - 2.3% of die
+     - 
+     - 4,883
+     - ``ci_first.rst``
+   * - ci-2
+     - tile
+     - legalized placement
+     - +42.3
+     - 0
+     - 
+     - 
+     - 
+     - 6,292
+     - ``ci_first.rst``
+   * - ci-2
+     - top
+     - legalized placement
+     - -58.0
+     - -58.0
+     - 
+     - 
+     - 
+     - 5,057
+     - ``ci_first.rst``
+   * - route-1
+     - tile
+     - GDS, sign-off layout and timing checks
+     - +35.0
+     - 0
+     - +12.5 (FF)
+     - none
+     - 0
+     - 6,544
+     - ``route_tile_first.rst``
+   * - ci-3
+     - tile
+     - legalized placement
+     - +44.2
+     - 0
+     - 
+     - 
+     - 
+     - 6,366
+     - ``ci_first.rst``
+   * - ci-3
+     - top
+     - legalized placement
+     - +73.0
+     - 0
+     - 
+     - 
+     - 
+     - 5,043
+     - ``ci_first.rst``
