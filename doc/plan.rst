@@ -199,6 +199,16 @@ Floorplan
    * - west end
      - the primitive input and the register block, with the ``prim_`` and ``cfg_`` pins
 
+The sizes follow from synthesis. The tile synthesizes to 37,078 cells with
+7,915 flops, or 6,112 um2 with every flop at the size of its scan twin. At 58%
+utilization its core is 80.8 x 130.4 um, close to the plan's first estimate of
+73 x 118 um. Twelve such tiles with 8.64 um channels, a west strip for the
+primitive input and the register block, and a north strip of 28 um SRAMs with
+the bin engine's stages below them give a partition of 1099.4 x 176.0 um, or
+6.25:1. The partition holds 462,743 cells after synthesis (12 x 37,078 +
+17,807), a third above the estimate of 350,000. Sixteen tiles would give
+611,755, so ``NUM_TILES`` stays at 12.
+
 The tile's chain pins (``chain_`` and ``scan_``) sit on its west and east edges
 at identical offsets on one layer, so that each channel carries straight wires
 with no buffer. Its buffer interface (``buf_``), status outputs, clock pin and
