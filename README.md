@@ -35,7 +35,7 @@ Figures come from commit `8f6e451` (the CI run recorded in `runs/ci_first.rst`),
 | SLVT share | at most 35% of cells | tile 19.5%, top 5.9%, partition about 18.5% | met at placement | CI legalize logs |
 | hold buffers | under 8% of tile cell area | 5.4% on the earlier routed tile; none before the clock tree | open | `runs/route_tile_first.rst` |
 | equivalence | placed tile netlist equal to its RTL | EQUIVALENT | met | CI `eqcheck-tile` |
-| testbench and mutants | all runs pass; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs; tile 30 and 19, top 28 and 18 | met | CI |
+| testbench and mutants | all runs pass; 26 of 30 and 14 of 20 mutants caught | 12 of 12 runs; tile 30 and 19, top 28 and 18 caught | met | CI |
 | cells | tile about 28,000, top about 14,000 | tile 37,078, top 17,807, partition 462,743 (synthesis) | planned size corrected | `runs/synth_first.rst` |
 | sign-off | SIGNOFF PASS at both levels | not run in full | open | |
 
@@ -58,10 +58,11 @@ Figures come from commit `8f6e451` (the CI run recorded in `runs/ci_first.rst`),
   locked planned sizes, 56,000 cells for the tile and 28,000 for the top.
 * The 16 scan chains through the tile row hold up to 5,352 flops each, above
   the plan's figure of about 5,000 (`signoff/pending`).
-* Four mutants survive that no port shows (`tb/raster_partition_tb.sv` lists
-  them): the colour-read enable of a blended quad, a reset of one stage of the
-  pipelined quad count, the length of the command guard after a core reset,
-  and an early end of an empty command.
+* Five mutants survive the CI draws, none of which changed a port in the
+  directed and random runs tried (simulation only, no proof): the enable of
+  the colour interpolation's output register, the colour-read enable of a
+  blended quad, the reset of one stage of the pipelined quad count, one bit of
+  the command guard after a core reset, and the early end of an empty command.
 * The diagonal split reaches 41.87 fragments a cycle, where the review
   expected about 44; the row look-ahead costs one cycle for every row that
   holds no covered quad.
