@@ -11,6 +11,8 @@ tile. The SRAMs are timed by their typical view under the SDC's 10% derate, and 
 by their views, so every figure across a tile or SRAM pin is an estimate, and nothing
 here is flat timing.
 
+Run 4 also used changes to ``flow/top_cts.tcl`` and ``flow/settings_raster_partition.tcl``
+(the register clock's root delay) that are not committed yet.
 All top runs used a copy of ``constraints/raster_partition.sdc`` in which the hold
 multicycle path from ``scan_en`` carries ``-end``. With the committed file, the setup
 multiplier of 5 counts register clock periods at ``reg_clk`` endpoints and the hold
@@ -41,55 +43,83 @@ Three settings came out of these runs:
   clock pins, against 60.
 - The register clock's lockup latch (chain 19) stands beside ``scan_out[19]`` at the east
   edge, 1,000 um from the register block, because its output has only a quarter of the
-  register period to reach the pin. Balanced with the block's registers, it pulled the root
-  of the whole ``reg_clk`` tree to the middle of the die, and ``reg_clk`` reached the
-  registers 82 ps after ``clk`` at SS. The latch is now asked 50 ps late, which keeps the
-  tree in the register block, and the tree's root is then delayed one BUFx12f at a time
-  until its mean arrival at SS is within 10 ps of the core clock's. The lag alone, in one
-  run, left ``reg_clk`` 150 ps early.
+  register period to reach the pin. Balanced with the block's registers, it takes the root
+  of the ``reg_clk`` tree to the middle of the die, and in run 2 ``reg_clk`` reached the
+  registers 82 ps after ``clk`` at SS. Run 3 asked for the latch 50 ps late, which kept the
+  tree in the register block, but the latch then came 145 ps after the register clock's
+  mean once routed, against sign-off's 100 ps for port registers. Run 4 balances the latch
+  again and delays the register clock's root one BUFx12f at a time until its mean arrival
+  at SS is no more than 10 ps ahead of the core clock's (3 buffers). The match is made on
+  placement estimates: once routed, sign-off reads ``reg_clk`` 29 ps ahead of ``clk`` at SS
+  and 2 ps at FF.
 
 Results
 -------
 
-===========================  ===================  ===================  ===================
-figure                       run 1                run 2                run 3
-===========================  ===================  ===================  ===================
-changes                      first pass           port nets kept,      register clock
-                                                  20 um leaves         matched
-setup WNS at SS (sign-off)   -37.2 ps             -19.3 ps             see below
-endpoints missing setup      8 (-117.7 ps)        17 (-158.4 ps)
-hold at FF (sign-off)        -4.2 ps              +1.2 ps
-hold at SS (sign-off)        not kept             +21.1 ps
-electrical                   3 ports unbuffered   PASS
-clock slew at TT             68.9 ps (FAIL)       29.4 ps
-port register skew at SS     not kept             65.2 ps (FAIL, 50)
-clock latency, skew          not kept             646 ps, 96.8 ps
-reg_clk against clk at SS    not kept             +82 ps               -18 ps (flow)
-cells, SLVT share            63,505, 19.6%        59,536, 16.5%        62,740, 19.4%
-hold buffers, share of area  13,078, 15.5%        10,622, 12.5%        14,998, 16.9%
-global route overflow        none over tracks     none over tracks     none over tracks
-router violations            0                    0                    0
-===========================  ===================  ===================  ===================
+=========================  ================  ================  ================  ================
+figure                     run 1             run 2             run 3             run 4
+=========================  ================  ================  ================  ================
+changes                    first pass        port nets kept,   latch asked       latch balanced,
+                                             20 um leaves      late, root delay  root delay
+setup WNS at SS            -37.2 ps          -19.3 ps          -4.8 ps           +6.3 ps
+setup misses (TNS)         8 (-117.7 ps)     17 (-158.4 ps)    7 (-14.1 ps)      none
+hold at FF                 -4.2 ps           +1.2 ps           +3.8 ps           -4.3 ps
+hold misses at FF (TNS)    8 (-11.3 ps)      none              none              5 (-10.3 ps)
+hold at SS                 not kept          +21.1 ps          +27.2 ps          +25.2 ps
+electrical                 3 ports fail      PASS              PASS              PASS
+clock slew at TT           68.9 ps, FAIL     29.4 ps           19.3 ps           20.5 ps
+clk port skew at SS        not kept          65.2 ps, FAIL     36.8 ps           53.2 ps, FAIL
+reg_clk port skew at SS    not kept          within 100 ps     145.1 ps, FAIL    16.0 ps
+clock latency, skew        not kept          646 ps, 96.8 ps   653 ps, 161 ps    659 ps, 97.4 ps
+reg_clk against clk, SS    not kept          +82 ps            -23 ps            -29 ps
+cells, SLVT share          63,505, 19.6%     59,536, 16.5%     62,740, 19.4%     59,018, 21.0%
+hold buffers, share        13,078, 15.5%     10,622, 12.5%     14,998, 16.9%     11,519, 14.0%
+router violations          0                 0                 0                 0
+wire length (um)           not kept          1,012,509         1,030,617         1,023,139
+=========================  ================  ================  ================  ================
+
+All figures but the cell counts and hold buffers are sign-off's, from its own extraction.
+Port skew is the largest distance of a register on a port path from its clock's mean
+arrival, against 5% of the period. Runs 3 and 4 are the same placement (netlist sha256
+``fc5c91ff``, legalized at +84.3 ps with ideal clocks), so they differ only in the trees.
+The last run ended::
+
+  PASS  grid         7 of 7 items passed, 257 s
+  PASS  placement    4 of 4 items passed, 314 s
+  PASS  electrical   13 of 13 items passed, 451 s
+  FAIL  slack        34 of 36 items passed, 451 s
+          fail hold/func/FF: -0.00427 ns (at least 0), gen_group[1].u_bin_bus_return.return_data[83]$_DFF_P_/QN
+          to u_bin_engine.gen_fifo[0].entry[83]$_DFF_P_/D; 5 of 22846 endpoints miss, by 0.0103 ns in all
+  FAIL  clocks       15 of 16 items passed, 859 s
+          fail port_skew/func/SS/clk: 0.053248 ns (at most 0.05), u_bin_engine.l2_wdata[217]$_DFF_P_/CLK
+          at 0.7123, mean 0.659; 62 of 1190 port registers over
+  PASS  routing      6 of 6 items passed, 962 s
+  N/A   antenna      the kit has no antenna rules
 
 The global router ends each run with some 3,000 tracks over the capacity left after the
 25 to 30% that the flow keeps back, all within the layers' real tracks, and with 0.2% of
 the die above what detailed routing can fill. Most of the excess is on M6 (2,352 of 3,174
-tracks in run 3), the lowest layer that is free over the tiles, and the tightest spot of
-run 3 lies among the SRAMs, at 110% at (490, 166) um. Detailed routing ended with no violations in 16 to 45 s.
+tracks in run 3), the lowest layer that is free over the tiles, and the tightest spots lie
+among the SRAMs, at 110% of what detailed routing can fill at (490, 166) um in run 3.
+Detailed routing ended with no violations in 14 to 45 s. Run 4 took 3.5 minutes from
+floorplan to GDS on 8 threads, GDS merge included, and the sign-off subset 17 minutes.
 
 Weak points
 -----------
 
 The estimate of the global routes reads the clock trees of the top about 15% late (754 ps
 of mean arrival at SS at global route against 641 ps once extracted in run 3), and the
-repair on it adds most of the hold buffers: the share of the top's cell area rose from
-8.7% after the tree to 16.9% after global routing. A run that left out the hold repair on
+repair on it adds most of the hold buffers: in run 3 their share of the top's cell area
+rose from 8.7% after the tree to 16.9% after global routing. A run that left out the hold repair on
 the global routes ended 47 ps short of hold at FF, so the repair stays.
 
 The registers behind the bin engine's clock gates (``u_bus_data_gate``, ``u_write_gate``)
-sit at the mean after the tree but 60 to 70 ps after it once routed, which fails sign-off's
-port register skew on ``l2_`` registers in run 2. The tree is balanced on placement
-estimates and not again after routing.
+sit at the mean after the tree but 50 to 70 ps after it once routed, which fails sign-off's
+port register skew on ``l2_`` registers in runs 2 and 4. The trees are balanced on
+placement estimates and not again after routing, and the same holds for the match of
+``reg_clk`` to ``clk``. The 4.3 ps of hold at FF in run 4 is on paths from the bin bus
+return stage into the bin engine's FIFO, which the top's 10 ps hold margin did not cover
+once extracted.
 
 The top's registers are clocked about 600 ps after the core clock port, so 5% of derate on
 the branches that part at the first levels of the tree costs each path between distant
@@ -98,5 +128,8 @@ registers some 60 ps of setup or hold; this is where the top's hold buffers go (
 
 Not checked: flat timing of the top with the tiles' netlists and parasitics, so neither
 the skew across all tiles nor the tile-to-tile boundaries; power, IR drop, DRC and LVS;
-the levels check, which needs a whole sign-off run of the tile. Sign-off notes that paths
-through the SRAMs rest on their typical view.
+the levels check, which needs a whole sign-off run of the tile. In run 2 the flow's
+extraction had the twelve tile clock pins within 24 ps of each other at SS (314 to 338 ps),
+and the tile's own skew is 18 ps, so the skew across all tiles is likely within its 100 ps,
+but it was not measured. Sign-off notes that paths through the SRAMs rest on their
+typical view.
