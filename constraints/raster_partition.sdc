@@ -101,8 +101,10 @@ if {$mode eq "flow"} {
     # The tester changes it only while both clocks run at the 10 ns shift period, and its tree to every scan flop
     # of the partition does not fit in one core cycle. Five core cycles are also within the shift period for
     # the register clock's captures.
+    # Both counts are in the capturing clock's periods (-end), so that the hold check falls on the launch
+    # edge at reg_clk endpoints as well as at clk ones.
     set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -end -from [get_ports scan_en]
 }
 set core_scan_inputs {}
 set core_scan_outputs {}

@@ -100,8 +100,10 @@ if {$mode eq "flow"} {
     # Give scan_en five core cycles in the flow mode, which leaves it free only for the hold repair of the chains.
     # The tester changes it only while the clocks run at the 10 ns shift period, and a tree to some 7,000 scan
     # enable pins after 1000 um of wire does not fit in one core cycle.
+    # Both counts are in the capturing clock's periods (-end), as in the partition's constraints; with the
+    # core clock alone, that changes nothing.
     set_multicycle_path -setup 5 -from [get_ports scan_en]
-    set_multicycle_path -hold 4 -from [get_ports scan_en]
+    set_multicycle_path -hold 4 -end -from [get_ports scan_en]
 }
 set_input_delay {*}$core -max [expr {0.6 * $period}] [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
