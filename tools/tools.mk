@@ -107,7 +107,7 @@ TOP_MACRO_LIBS = $(SRAM_LIB) $(TILE_LIB_SLOW)
 
 synth-top: $(TOP_NETLIST)
 
-$(TILE_LIB_SLOW): build/raster_tile/abstract/raster_tile.lef
+$(TILE_LIB_SLOW): $(dir $(TILE_LIB_SLOW))raster_tile.lef
 	@test -f $@
 
 $(TOP_SYNTH_DIR)/inputs.sha256: FORCE $(TILE_LIB_SLOW)
