@@ -38,11 +38,13 @@ legalize_top_scripts = flow/legalize.tcl
 cts_tile_scripts = flow/tile_cts.tcl flow/report_tools.tcl
 groute_tile_scripts = flow/groute.tcl flow/report_tools.tcl
 droute_tile_scripts = flow/droute.tcl
+eco_tile_scripts = flow/eco.tcl flow/report_tools.tcl
 fill_tile_scripts = flow/fill.tcl
 final_tile_scripts = flow/final.tcl flow/report_tools.tcl
 cts_top_scripts = flow/top_cts.tcl flow/report_tools.tcl
 groute_top_scripts = flow/groute.tcl flow/report_tools.tcl
 droute_top_scripts = flow/droute.tcl
+eco_top_scripts = flow/eco.tcl flow/report_tools.tcl
 fill_top_scripts = flow/fill.tcl
 final_top_scripts = flow/final.tcl flow/report_tools.tcl
 
@@ -61,7 +63,7 @@ build/%: export FLOW_THREADS = $(THREADS)
 
 # Time the stages at SS, and from the clock tree on at SS and FF, so that hold is repaired at both
 # Every stage sets its corners, since a stage built for a later one would otherwise take the later one's.
-ROUTE_STAGES = cts groute droute fill final
+ROUTE_STAGES = cts groute droute eco fill final
 build/%: export CORNERS = SS
 $(foreach stage,$(ROUTE_STAGES),build/raster_tile/$(stage)/% build/raster_partition/$(stage)/%): export CORNERS = SS FF
 
@@ -104,7 +106,8 @@ $(eval $(call layout_stage,raster_tile,tile,legalize,build/raster_tile/stitch/ra
 $(eval $(call layout_stage,raster_tile,tile,cts,build/raster_tile/legalize/raster_tile.odb))
 $(eval $(call layout_stage,raster_tile,tile,groute,build/raster_tile/cts/raster_tile.odb))
 $(eval $(call layout_stage,raster_tile,tile,droute,build/raster_tile/groute/raster_tile.odb))
-$(eval $(call layout_stage,raster_tile,tile,fill,build/raster_tile/droute/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,eco,build/raster_tile/droute/raster_tile.odb))
+$(eval $(call layout_stage,raster_tile,tile,fill,build/raster_tile/eco/raster_tile.odb))
 $(eval $(call layout_stage,raster_tile,tile,final,build/raster_tile/fill/raster_tile.odb))
 
 # Tile abstract and slow view for the top
@@ -140,7 +143,8 @@ $(eval $(call layout_stage,raster_partition,top,legalize,build/raster_partition/
 $(eval $(call layout_stage,raster_partition,top,cts,build/raster_partition/legalize/raster_partition.odb))
 $(eval $(call layout_stage,raster_partition,top,groute,build/raster_partition/cts/raster_partition.odb))
 $(eval $(call layout_stage,raster_partition,top,droute,build/raster_partition/groute/raster_partition.odb))
-$(eval $(call layout_stage,raster_partition,top,fill,build/raster_partition/droute/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,eco,build/raster_partition/droute/raster_partition.odb))
+$(eval $(call layout_stage,raster_partition,top,fill,build/raster_partition/eco/raster_partition.odb))
 $(eval $(call layout_stage,raster_partition,top,final,build/raster_partition/fill/raster_partition.odb))
 
 # GDS of each level: the routed DEF with the cells' GDS, and at the top the tile's
@@ -178,21 +182,48 @@ $(TILE_VIEWS_DIR)/raster_tile.lef: flow/views.tcl $(tile_inputs) $(TILE_VIEWS_SD
 	done
 	@test -f $@
 
-# Both levels to GDS, the top on the routed tile's views, then sign-off of each level
-.PHONY: final-tile final-top signoff-layout
+# Partition views for chip integration, each corner in a session of its own
+TOP_VIEWS_DIR = build/raster_partition/views
+TOP_VIEWS_SDC ?= constraints/raster_partition_views.sdc
+build/raster_partition/views/%: export SDC = $(TOP_VIEWS_SDC)
+
+.PHONY: views-top
+views-top: $(TOP_VIEWS_DIR)/raster_partition.lef
+
+$(TOP_VIEWS_DIR)/raster_partition.lef: flow/views.tcl $(top_inputs) $(TOP_VIEWS_SDC) build/raster_partition/final/raster_partition.odb
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  echo "views-top: flow/views.tcl at $$corner, log in $(@D)/views_$$corner.log"; \
+	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=build/raster_partition/final/raster_partition.odb $(LAYOUT_RUN) flow/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -n 30 $(@D)/views_$$corner.log; rm -f $@; exit 1; }; \
+	  grep -hE '$(STAGE_SUMMARY)' $(@D)/views_$$corner.log; \
+	done
+	@test -f $@
+
+# Both levels to GDS, the top on the routed tile's views
+.PHONY: final-tile final-top layout
 final-tile: build/raster_tile/final/raster_tile.gds
 
 final-top: views-tile
 	$(MAKE) TILE_VIEWS=$(TILE_VIEWS_DIR) TILE_LIB_SLOW=$(TILE_VIEWS_DIR)/raster_tile_slow.lib \
 	  build/raster_partition/final/raster_partition.gds
 
-signoff-layout:
+layout:
 	$(MAKE) final-tile views-tile
 	$(MAKE) final-top
-	@status=0; \
-	  $(SIGNOFF) run signoff/raster_tile.toml || status=1; \
-	  $(SIGNOFF) run signoff/raster_partition.toml || status=1; \
-	  exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, parasitics, DEF, constraints and
+# the tile's pin order
+HANDOFF_DIR = build/handoff
+.PHONY: handoff
+handoff: layout
+	$(MAKE) TILE_VIEWS=$(TILE_VIEWS_DIR) views-top
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/raster_tile $(HANDOFF_DIR)/raster_partition
+	cp build/raster_tile/final/raster_tile.{gds,v,spef,def} $(TILE_VIEWS_DIR)/raster_tile{.lef,_slow.lib,_typical.lib,_fast.lib} \
+	  $(TILE_SDC) $(TILE_VIEWS_SDC) flow/raster_tile.pins $(HANDOFF_DIR)/raster_tile/
+	cp build/raster_partition/final/raster_partition.{gds,v,spef,def} \
+	  $(TOP_VIEWS_DIR)/raster_partition{.lef,_slow.lib,_typical.lib,_fast.lib} \
+	  $(TOP_SDC) $(TOP_VIEWS_SDC) flow/raster_partition.pins $(HANDOFF_DIR)/raster_partition/
 
 # Floorplan and scan check of each placed level
 .PHONY: check-floorplan-tile check-floorplan-top pictures

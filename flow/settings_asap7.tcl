@@ -12,12 +12,13 @@ foreach vt $kit_vts {
 set kit_sram_lef $kit_dir/lef/fakeregfile_64x64.lef
 
 # Return the cell Liberty files of one corner: SS, TT or FF
+# Where the kit ships two releases of a family, take the older one, which sign-off reads.
 proc kit_libs {corner} {
   global kit_dir kit_vts
   set libs {}
   foreach vt $kit_vts {
     foreach family {AO_ OA_ SIMPLE_ INVBUF_} {
-      lappend libs {*}[glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_${corner}_nldm_*.lib.gz]
+      lappend libs [lindex [lsort [glob $kit_dir/lib/NLDM/asap7sc7p5t_${family}${vt}VT_${corner}_nldm_*.lib.gz]] 0]
     }
     lappend libs $kit_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
   }

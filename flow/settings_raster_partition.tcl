@@ -10,7 +10,9 @@ set max_tile_channel 10.0
 set pair_channel 6.912
 set pair_gap 3.456
 set north_margin 1.08
-set min_band 15.12
+# Keep the band between tiles and SRAMs at least 21.6 um high: at the 15.4 um that the top's
+# utilization gives, its routes crowded, and repair on them strung dozens of buffers along the bus
+set min_band 21.6
 set top_utilization 0.5
 set macro_halo 1.08
 set tap_distance 20.0
@@ -53,11 +55,10 @@ set max_wire_length 150
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 25
 set sram_clock_lead 80
+set gated_port_clock_lead 20
 
-# Clock the register clock's lockup latch, which stands beside its scan output pin at the east edge,
-# 50 ps after the register block's registers: asked to balance it, the builder roots the whole register
-# clock tree in the middle of the die and brings reg_clk about 80 ps after clk at the crossing registers
-set register_lockup_lag 50
+# Most that reg_clk may arrive ahead of clk at the registers, in mean arrival at SS; the flow can delay
+# reg_clk but not speed it up
 set register_clock_tolerance 10
 
 # Keep each leaf cluster within 20 um: without a bound, leaves among the SRAMs spanned 60 um, and
@@ -72,3 +73,7 @@ set hold_margin 10
 # below which the run stops before detailed routing
 set groute_stop_slack -200
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Timing ECO on the routed database: margins on the extracted parasitics
+set eco_setup_margin 5
+set eco_hold_margin 5

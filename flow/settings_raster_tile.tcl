@@ -42,3 +42,7 @@ set hold_margin 15
 # below which the run stops before detailed routing
 set groute_stop_slack -200
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25}
+
+# Timing ECO on the routed database: margins on the extracted parasitics
+set eco_setup_margin 5
+set eco_hold_margin 5

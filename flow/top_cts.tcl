@@ -11,13 +11,27 @@ set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 puts "SRAM clock pins [llength $sram_clock_pins], $sram_clock_lead ps ahead of the registers"
 set_clock_latency -$sram_clock_lead $sram_clock_pins
 
-# Ask for the register clock's lockup latch late, so that its tree stays in the register block
-set lockup_pins {}
-foreach pin [all_registers -clock reg_clk -clock_pins] {
-  if {[string match scan_lockup_* [get_full_name $pin]]} { lappend lockup_pins $pin }
+# Ask for the port registers behind clock gates ahead of the others
+# Balanced on placement estimates, those branches came 50 to 70 ps after the mean once routed, and a port
+# register may stray 50 ps from it.
+set gated_port_clock_pins {}
+set interface_inputs [get_ports {prim_* l2_* cfg_*} -filter "direction == input"]
+set interface_outputs [get_ports {prim_* l2_* cfg_*} -filter "direction == output"]
+set port_registers [concat \
+  [get_fanout -from $interface_inputs -endpoints_only -only_cells] \
+  [get_fanin -to $interface_outputs -startpoints_only -only_cells]]
+foreach register [lsort -unique $port_registers] {
+  if {[get_full_name $register] eq ""} { continue }
+  foreach pin [get_pins -of_objects $register -filter "direction == input && is_clock"] {
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        lappend gated_port_clock_pins $pin
+      }
+    }
+  }
 }
-puts "Register clock lockup latches [llength $lockup_pins], $register_lockup_lag ps after the registers"
-set_clock_latency $register_lockup_lag $lockup_pins
+puts "Gated port register clock pins [llength $gated_port_clock_pins], $gated_port_clock_lead ps ahead of the registers"
+set_clock_latency -$gated_port_clock_lead $gated_port_clock_pins
 
 # Build both trees: clk from the middle of the north edge to the registers, the SRAMs and the tiles'
 # clock pins, balanced against the tiles' insertion delay from their views, and reg_clk from the west
@@ -25,10 +39,12 @@ set_clock_latency $register_lockup_lag $lockup_pins
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $kit_clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_max_diameter $clock_cluster_diameter -latency_as_skew
 unset_clock_latency $sram_clock_pins
-unset_clock_latency $lockup_pins
+unset_clock_latency $gated_port_clock_pins
 
 # Match reg_clk to clk at the registers: delay the register clock's root, one clock buffer at a time,
 # until its mean arrival at SS is within the tolerance of the core clock's
+# The register clock's tree also reaches its chain's lockup latch beside scan_out[19] at the east edge,
+# which keeps it near the core clock's latency, but how near depends on the placement.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement

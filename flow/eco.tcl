@@ -1,0 +1,27 @@
+# Timing ECO on the routed database
+
+set ::clock_tree_built 1
+source flow/open_design.tcl
+source flow/report_tools.tcl
+
+# Repair the last setup and hold misses on extracted parasitics, and route each round's changes
+# The router's own rounds keep a round only if it gains, and leave every other net where it lies.
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args [list -ext_model_file $kit_extraction_rules]
+
+# Check the routing that the rounds left
+detailed_route -check_only -output_drc $stage_dir/drc.rpt -verbose 1
+set report [open $stage_dir/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "Router violations $violations after the ECO"
+if {$violations > 0} {
+  error "the ECO left $violations routing violations, see $stage_dir/drc.rpt"
+}
+
+write_db $stage_dir/$design.odb
+
+# Report timing on the ECO's extraction
+extract_parasitics -ext_model_file $kit_extraction_rules
+report_stage
+report_corner_paths 5
