@@ -10,6 +10,7 @@ if {[info exists ::SIGNOFF_MODE]} {
     set mode $::env(SIGNOFF_MODE)
 }
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set port_drivers [expr {![info exists ::sdc_port_drivers] || $::sdc_port_drivers}]
 
 # Clocks
 # The chip's clock controller divides reg_clk from clk and delivers both with aligned rising edges, so both
@@ -57,7 +58,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+if {$port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
