@@ -7,13 +7,14 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/flat.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
 
-.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff
+.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff power-sources
 
 help:
 	@echo "make ci          checks that run at every landing (the README's test command)"
@@ -53,3 +54,21 @@ ci-early:
 ci-checks:
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin
 	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-gate-disabled
+
+# Sign-off
+# Build every level to GDS, run the command on the tile and then on the top, whose levels check reads the
+# tile's run, and run the project's own checks on the final layouts. A failing step stops none of the others.
+signoff:
+	$(MAKE) layout
+	@status=0; \
+	  $(SIGNOFF) run $(TILE_CONFIG) || status=1; \
+	  $(SIGNOFF) run $(TOP_CONFIG) || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final TILE_VIEWS=$(TILE_VIEWS_DIR) || status=1; \
+	  $(MAKE) check-flat check-flat-late-tile || status=1; \
+	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
+	  exit $$status
+
+# Copy the top's bump feed points from its power grid stage into the sign-off configuration
+# The rebuilt check compares the committed copy with the one that each layout writes.
+power-sources:
+	cp build/raster_partition/pdn/power_sources.toml signoff/raster_partition.power.toml
