@@ -1,5 +1,6 @@
 # Raster partition sign-off
-include = "signoff/raster_partition.limits.toml"
+# The bump feed points of the power grid come from the layout, which writes them (make power-sources)
+include = ["signoff/raster_partition.limits.toml", "signoff/raster_partition.power.toml"]
 design = "design.json"
 patience = 4
 
@@ -79,3 +80,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
+
+# The committed feed points are the ones that the power grid stage writes
+[[rebuilt]]
+committed = "signoff/raster_partition.power.toml"
+built = "build/raster_partition/pdn/power_sources.toml"
+
+# Lockup latches at the ends of the scan chains, added by the scan stitching
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that leaves a tile or crosses between clock trees ends on a negative-level latch, which holds scan_out for half a period so that the next chain's first flop captures it on the following edge"

@@ -78,3 +78,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first placement"
+
+# Lockup latches at the ends of the scan chains, added by the scan stitching
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain that leaves a tile or crosses between clock trees ends on a negative-level latch, which holds scan_out for half a period so that the next chain's first flop captures it on the following edge"
