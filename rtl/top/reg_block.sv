@@ -88,6 +88,7 @@ module reg_block #(
   logic        w_held_next;
   logic [31:0] w_data;
   logic        write_fire;
+  logic        write_update;
   logic        bvalid_next;
   logic        write_error;
   logic        write_refused;
@@ -267,10 +268,13 @@ module reg_block #(
   assign write_error = !write_mapped | (command_write & !command_accept);
 
   // Gate the wide parameter registers
-  assign write_color_base_lo = write_fire & (aw_index == INDEX_COLOR_BASE_LO);
-  assign write_depth_base_lo = write_fire & (aw_index == INDEX_DEPTH_BASE_LO);
-  assign write_clear_color = write_fire & (aw_index == INDEX_CLEAR_COLOR);
-  assign write_clear_depth = write_fire & (aw_index == INDEX_CLEAR_DEPTH);
+  // The gates take a held write without the reset pin, whose budget their early clock does not leave. A write
+  // held in the cycle that reg_rst_n falls still loads, and the registered reset clears it before any read.
+  assign write_update = aw_held & w_held & !cfg_bvalid;
+  assign write_color_base_lo = write_update & (aw_index == INDEX_COLOR_BASE_LO);
+  assign write_depth_base_lo = write_update & (aw_index == INDEX_DEPTH_BASE_LO);
+  assign write_clear_color = write_update & (aw_index == INDEX_CLEAR_COLOR);
+  assign write_clear_depth = write_update & (aw_index == INDEX_CLEAR_DEPTH);
 
   clock_gate u_color_base_gate (
     .clk         (reg_clk),
