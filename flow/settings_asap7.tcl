@@ -68,7 +68,9 @@ set kit_m2_row_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 set kit_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQNx1_*}
 
 # Clock tree cells
-set kit_clock_buffers {BUFx12f_ASAP7_75t_L}
+# SLVT buffers: with LVT ones the partition's insertion delay at SS was 635 ps, and the derates on it alone
+# spread the clock over the tiles' registers by about 95 ps.
+set kit_clock_buffers {BUFx12f_ASAP7_75t_SL}
 
 # Fillers of every threshold voltage, since a gap takes the implant of its neighbours
 set kit_filler_cells {}

@@ -52,7 +52,7 @@ set place_density 0.6
 set max_wire_length 150
 
 # Clock trees: BUFx12-class cells, and the SRAMs clocked ahead of the registers
-set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
 set sram_clock_lead 80
 set gated_port_clock_lead 20
