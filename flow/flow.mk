@@ -235,16 +235,17 @@ check-floorplan-top: build/raster_partition/legalize/raster_partition.odb
 	DESIGN=raster_partition DEF=build/raster_partition/legalize/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
 	  TILE_LEF=$(TILE_ABSTRACT)/raster_tile.lef $(CHECK_RUN) scripts/check_floorplan.tcl
 
-# Layout pictures of both levels
+# Layout pictures of both levels, from the routed layouts unless PICTURE_STAGE names another stage
+PICTURE_STAGE ?= final
 pictures: build/raster_tile/layout.png build/raster_partition/layout.png
 
-build/raster_tile/layout.png: build/raster_tile/legalize/raster_tile.odb scripts/draw_layout.tcl
-	DESIGN=raster_tile DEF=build/raster_tile/legalize/raster_tile.def PLATFORM_DIR=$(ASAP7_DIR) \
+build/raster_tile/layout.png: build/raster_tile/$(PICTURE_STAGE)/raster_tile.odb scripts/draw_layout.tcl
+	DESIGN=raster_tile DEF=build/raster_tile/$(PICTURE_STAGE)/raster_tile.def PLATFORM_DIR=$(ASAP7_DIR) \
 	  IMAGE=$@ IMAGE_WIDTH=300 $(PICTURE_RUN) scripts/draw_layout.tcl > $(@D)/layout_png.log 2>&1
 
-build/raster_partition/layout.png: build/raster_partition/legalize/raster_partition.odb scripts/draw_layout.tcl
-	DESIGN=raster_partition DEF=build/raster_partition/legalize/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
-	  TILE_LEF=$(TILE_ABSTRACT)/raster_tile.lef IMAGE=$@ IMAGE_WIDTH=1600 $(PICTURE_RUN) scripts/draw_layout.tcl > $(@D)/layout_png.log 2>&1
+build/raster_partition/layout.png: build/raster_partition/$(PICTURE_STAGE)/raster_partition.odb scripts/draw_layout.tcl
+	DESIGN=raster_partition DEF=build/raster_partition/$(PICTURE_STAGE)/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
+	  TILE_LEF=$(TILE_VIEWS)/raster_tile.lef IMAGE=$@ IMAGE_WIDTH=1600 $(PICTURE_RUN) scripts/draw_layout.tcl > $(@D)/layout_png.log 2>&1
 
 # Show that the check fails on a tile whose chain pins are not level
 .PHONY: check-floorplan-moved-pin

@@ -3,7 +3,7 @@
 set design $::env(DESIGN)
 source flow/settings_asap7.tcl
 
-# Read the views and the placed DEF
+# Read the views and the DEF
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs { read_lef $lef }
 if {$design eq "raster_partition"} {
@@ -25,6 +25,19 @@ gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Tracks/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
+
+# Show the signal wires of a routed layout
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 
 # Show the tile's M5 supply straps, which are its power pins; at the top the M8 and M9 mesh would hide the cells
 if {$design eq "raster_tile"} {
