@@ -18,7 +18,10 @@ TOP_CONFIG = signoff/raster_partition.toml
 
 help:
 	@echo "make ci          checks that run at every landing (the README's test command)"
-	@echo "make signoff     every level from a clean checkout, then sign-off"
+	@echo "make layout      both levels to GDS, the top on the routed tile's views"
+	@echo "make signoff     every level from a clean checkout, then sign-off and the project's own checks"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
+	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
 	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, eqcheck-tile: single stages"
 
@@ -27,11 +30,12 @@ help:
 ci: ci-function ci-layout
 	@echo "ci: all checks passed"
 
-# Run the specification's lock, the design files, the bench and the mutants at both levels
+# Run the specification's lock, the design files, the bench, the mutants and, since the RTL freeze, coverage
+# at both levels
 ci-function:
 	$(SIGNOFF) lock
-	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants --out build/ci/tile_function
-	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants --out build/ci/top_function
+	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/tile_function
+	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/top_function
 
 # Place both levels, prove the placed tile equal to its RTL, and check constraints, taps and floorplan
 ci-layout:

@@ -204,8 +204,10 @@ The sizes follow from synthesis. The tile synthesizes to 37,078 cells with
 utilization its core is 80.8 x 130.4 um, close to the plan's first estimate of
 73 x 118 um. Twelve such tiles with 8.64 um channels, a west strip for the
 primitive input and the register block, and a north strip of 28 um SRAMs with
-the bin engine's stages below them give a partition of 1099.4 x 176.0 um, or
-6.25:1. The partition holds 462,743 cells after synthesis (12 x 37,078 +
+a band of at least 21.6 um for the bin engine's stages below them give a
+partition of 1099.4 x 182.5 um, or 6.02:1. A band of 15.4 um, which the top's
+cell area alone would call for, crowded the routes between the tiles and the
+SRAMs so much that the repair on them missed setup by about 1 ns. The partition holds 462,743 cells after synthesis (12 x 37,078 +
 17,807), a third above the estimate of 350,000. Sixteen tiles would give
 611,755, so ``NUM_TILES`` stays at 12.
 
@@ -303,3 +305,13 @@ The models settled these rules, which the RTL follows:
   first sampled low is answered OKAY and then ends as aborted.
 * ``tile_idle`` is registered from the tile's next state, so that the engine
   never starts while a beat moves between tiles.
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``31b23c0``, the last one that changed ``rtl/``.
+From then on an RTL change needs a reason from a sign-off report, a review or
+a failing test, given in its commit and in the run records, and the coverage
+check runs at every landing. At the freeze the testbench reaches 99.8% of the
+partition's lines and branches and all of the tile's.
