@@ -67,7 +67,7 @@ signoff:
 	@status=0; \
 	  $(SIGNOFF) run $(TILE_CONFIG) || status=1; \
 	  $(SIGNOFF) run $(TOP_CONFIG) || status=1; \
-	  $(MAKE) checks CHECK_STAGE=final TILE_VIEWS=$(TILE_VIEWS_DIR) || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
 	  exit $$status

@@ -204,9 +204,12 @@ $(TOP_VIEWS_DIR)/raster_partition.lef: flow/views.tcl $(top_inputs) $(TOP_VIEWS_
 .PHONY: final-tile final-top layout
 final-tile: build/raster_tile/final/raster_tile.gds
 
+# Make's settings for a top on the routed tile's views; every target that reads the final top needs them, or
+# make rebuilds the top on the placed tile's abstract
+FINAL_VIEWS = TILE_VIEWS=$(TILE_VIEWS_DIR) TILE_LIB_SLOW=$(TILE_VIEWS_DIR)/raster_tile_slow.lib
+
 final-top: views-tile
-	$(MAKE) TILE_VIEWS=$(TILE_VIEWS_DIR) TILE_LIB_SLOW=$(TILE_VIEWS_DIR)/raster_tile_slow.lib \
-	  build/raster_partition/final/raster_partition.gds
+	$(MAKE) $(FINAL_VIEWS) build/raster_partition/final/raster_partition.gds
 
 layout:
 	$(MAKE) final-tile views-tile
@@ -217,7 +220,7 @@ layout:
 HANDOFF_DIR = build/handoff
 .PHONY: handoff
 handoff: layout
-	$(MAKE) TILE_VIEWS=$(TILE_VIEWS_DIR) views-top
+	$(MAKE) $(FINAL_VIEWS) views-top
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/raster_tile $(HANDOFF_DIR)/raster_partition
 	cp build/raster_tile/final/raster_tile.{gds,v,spef,def} $(TILE_VIEWS_DIR)/raster_tile{.lef,_slow.lib,_typical.lib,_fast.lib} \
 	  $(TILE_SDC) $(TILE_VIEWS_SDC) flow/raster_tile.pins $(HANDOFF_DIR)/raster_tile/
@@ -237,7 +240,8 @@ check-floorplan-top: build/raster_partition/legalize/raster_partition.odb
 
 # Layout pictures of both levels, from the routed layouts unless PICTURE_STAGE names another stage
 PICTURE_STAGE ?= final
-pictures: build/raster_tile/layout.png build/raster_partition/layout.png
+pictures:
+	$(MAKE) $(FINAL_VIEWS) build/raster_tile/layout.png build/raster_partition/layout.png
 
 build/raster_tile/layout.png: build/raster_tile/$(PICTURE_STAGE)/raster_tile.odb scripts/draw_layout.tcl
 	DESIGN=raster_tile DEF=build/raster_tile/$(PICTURE_STAGE)/raster_tile.def PLATFORM_DIR=$(ASAP7_DIR) \
