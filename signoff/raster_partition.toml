@@ -4,6 +4,10 @@ include = ["signoff/raster_partition.limits.toml", "signoff/raster_partition.pow
 design = "design.json"
 patience = 4
 
+# The chip's clock controller divides reg_clk from clk, with aligned rising edges, and the SDC times the two
+# together, so paths between them are synchronous
+related_clocks = [["clk", "reg_clk"]]
+
 [files]
 synth = "build/raster_partition/synth/raster_partition.v"
 def = "build/raster_partition/final/raster_partition.def"
@@ -91,3 +95,36 @@ built = "build/raster_partition/pdn/power_sources.toml"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain that leaves a tile or crosses between clock trees ends on a negative-level latch, which holds scan_out for half a period so that the next chain's first flop captures it on the following edge"
+
+# Outputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the register slave answers OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_araddr[0]", "l2_araddr[1]", "l2_araddr[2]", "l2_araddr[3]", "l2_araddr[4]", "l2_araddr[5]", "l2_araddr[6]", "l2_araddr[7]",
+         "l2_awaddr[0]", "l2_awaddr[1]", "l2_awaddr[2]", "l2_awaddr[3]", "l2_awaddr[4]", "l2_awaddr[5]", "l2_awaddr[6]", "l2_awaddr[7]"]
+reason = "every L2 burst moves one bin row from a base and pitch that are multiples of 256 bytes, so it starts on a 256-byte boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["l2_arlen", "l2_awlen"]
+reason = "every L2 burst is one bin row of eight beats, so both lengths are always 7"
+
+# Inputs that the interface leaves unread
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "the registers are whole 32-bit words, and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_bresp[0]", "l2_rresp[0]"]
+reason = "a response fails a command when it is neither OKAY nor EXOKAY, which bit 1 alone tells"
+
+[[allow]]
+what = "unread_input"
+names = ["l2_rlast"]
+reason = "every read burst is eight beats long, and the bin engine counts them itself"
