@@ -43,6 +43,21 @@ triangle that the reset cut short joins the next one, and a bin command
 written meanwhile waits for a triangle boundary that never comes.
 
 
+Power
+-----
+
+The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
+1.6 um straps at an 8 um pitch for each rail. It expects the package's bumps
+on a 50 um grid for each rail, each a 16 um pad on M9, placed relative to the
+partition's lower-left corner with ``VDD`` bumps at x = 25 + 50i um and
+y = 45 + 50j um and ``VSS`` bumps at x = 50 + 50i um and y = 20 + 50j um.
+These put a row of each rail's bumps over the band between the tiles and the
+SRAMs, which draws the most current. The drop that sign-off reports is
+computed with exactly these feed points (``signoff/raster_partition.power.toml``).
+If the chip's bump grid sits elsewhere, the partition's drop must be
+analysed again.
+
+
 Memory map
 ----------
 
@@ -70,11 +85,11 @@ Deliverables
    * - netlist
      - final netlists of both levels
    * - SPEF
-     - parasitics of both levels at each corner
+     - parasitics of both levels, from one extraction that serves every corner
    * - SDC
      - the constraints of both levels, by mode
    * - pin order
-     - the tile's pin order, which places its chain pins at identical west and east offsets
+     - the pin orders of both levels; the tile's places its chain pins at identical west and east offsets
 
 The SRAM model is the kit's abstract with a typical-only timing view. Figures
 that depend on it, such as the SRAMs' own power (1.2 mW each, as the
