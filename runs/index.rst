@@ -4,9 +4,13 @@ Runs
 Each row is one run of the flow or of sign-off. Timing is setup at SS (0.63 V,
 100 C) with the SDC's 30 ps uncertainty and 5% derate; before the clock tree
 the clocks are ideal. Hold is not timed before the clock tree. The routed tile
-(route-1) was built from the tile netlist of synth-1, before the third queue slot. Area is the
+(route-1) was built from the tile netlist of synth-1, before the third queue slot, and
+the first routed top (route-top-4) on that tile's views. Figures of routed runs are
+sign-off's, from its own extraction. Area is the
 standard-cell area without fill, taps or macros. Records of the runs that
-decided something are linked in the last column.
+decided something are linked in the last column. ``signoff.csv`` holds the main
+figures of the last whole sign-off run of each level, written by
+``signoff run ... --record``; sign-off's record check compares later runs with it.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +136,43 @@ decided something are linked in the last column.
      - 
      - 5,043
      - ``ci_first.rst``
+   * - route-top-4
+     - top
+     - GDS, sign-off timing and layout checks
+     - +6.3
+     - 0
+     - -4.3 (FF)
+     - none
+     - 0
+     - 6,925
+     - ``route_top_first.rst``
+   * - route-2
+     - tile
+     - GDS, whole sign-off
+     - @TILE_SETUP@
+     - 0
+     - @TILE_HOLD@ (FF)
+     - none
+     - 0
+     - 6,898
+     - ``route_second.rst``
+   * - route-2
+     - top
+     - GDS, whole sign-off
+     - +38.9
+     - 0
+     - +10.6 (FF)
+     - none
+     - 0
+     - 7,127
+     - ``route_second.rst``
+   * - flat-2
+     - partition
+     - flat timing, both levels' final layouts
+     - +28.5
+     - 0
+     - +9.2 (FF)
+     - 
+     - 
+     - 
+     - ``route_second.rst``
