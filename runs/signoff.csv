@@ -15,7 +15,7 @@ raster_partition,excepted_endpoints,0
 raster_partition,exceptions,2
 raster_partition,hold_slack_ns,0.010629
 raster_partition,period_ns,1
-raster_partition,power_mw,333.958
+raster_partition,power_mw,467.838
 raster_partition,setup_slack_ns,0.038892
 raster_partition,synth_cells,17773
 raster_partition,timed_endpoints,46466
