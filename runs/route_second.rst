@@ -148,8 +148,15 @@ feed points). A denser grid over the SRAMs (M5 straps 0.216 um wide and M6
 straps at a 3.6 um pitch there) left 24 via spacing markers on V6 after
 detailed routing, where its M6 to M7 vias met those of the core grid, so it
 was not signed off. Doubling the M7 straps everywhere cost so many routing tracks
-that setup fell to -636 ps after the repair on global routes. The drop stays
-open (``signoff/pending``).
+that setup fell to -636 ps after the repair on global routes. Moving the SRAMs'
+first M5 strap from 0.6 to 0.15 um inside their pins' west end, where sign-off
+feeds each SRAM's power into its lowest M4 bar, read 7.71% on VDD with the first
+bump grids (against 7.56%), so the path up from that corner is not where the
+drop lies; the M6 and M7 straps above the SRAM row carry the SRAMs' and the
+band's current together. Three attempts (the bump grids, a denser grid over the
+SRAMs, the strap at the bars' end) leave the drop open with its best figure
+(``signoff/pending``); a grid region over the SRAM row with its own M6 and M7
+straps, whose vias are kept clear of the core grid's, is the next design.
 
 Areas and outline
 -----------------

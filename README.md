@@ -62,8 +62,10 @@ the top's drop comes from a sign-off run of power and drop with them.
 * The top's static drop is 5.63% on VDD and 5.33% on VSS against its share of
   2.25%, worst at the SRAMs along the north edge, whose power enters their M4
   bars at one corner, and at the cells beside them. The bump grids were moved so
-  that each rail has a row over the band (from 7.56% and 5.59%); a denser grid
-  over the SRAMs is the next step (`runs/route_second.rst`).
+  that each rail has a row over the band (from 7.56% and 5.59%). A denser grid
+  over the SRAMs left via spacing markers, and an M5 strap at the end of their
+  bars gained nothing; a grid region of its own over the SRAM row is the next
+  step (`runs/route_second.rst`).
 * `make signoff` was not run as one command from a clean checkout in this
   pass. Its steps were run one at a time on the layout above: `make layout`,
   the whole sign-off of the tile and then of the top, `make checks` on the
