@@ -9,9 +9,9 @@
 #   TILE_SDC, TILE_VIEWS_SDC, TOP_SDC    constraints (the views variant has no port drivers)
 #   TILE_NETLIST, TOP_NETLIST            synthesized netlists
 #   TILE_LIB_SLOW                        the tile's slow view, read by synth-top once it exists
-#   TILE_EQ_NETLIST                      the netlist that eqcheck-tile proves (default TILE_NETLIST)
+#   TILE_EQ_NETLIST                      the netlist that equiv-tile proves (default TILE_NETLIST)
 #   TOP_PARAMETERS                       parameter overrides of the top, as NUM_TILES=16 (none by default)
-# and the targets synth-tile, synth-top and eqcheck-tile.
+# and the targets synth-tile, synth-top and equiv-tile.
 
 # Tools
 SYNTH      ?= gatesyn
@@ -79,7 +79,7 @@ TILE_SYNTH_DIR = build/raster_tile/synth
 TILE_NETLIST   = $(TILE_SYNTH_DIR)/raster_tile.v
 SYNTH_SETTINGS = $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE) $(SYNTH_EFFORT)
 
-.PHONY: synth-tile synth-top eqcheck-tile
+.PHONY: synth-tile synth-top equiv-tile
 FORCE:
 synth-tile: $(TILE_NETLIST)
 
@@ -133,13 +133,13 @@ $(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha256
 TILE_EQ_DIR     = build/raster_tile/eqcheck
 TILE_EQ_NETLIST ?= $(TILE_NETLIST)
 
-eqcheck-tile: $(TILE_EQ_DIR)/passed
+equiv-tile: $(TILE_EQ_DIR)/passed
 
 $(TILE_EQ_DIR)/inputs.sha256: FORCE $(TILE_NETLIST)
 	$(call record_inputs,$(TILE_RTL) $(TILE_EQ_NETLIST) tools/eqcheck_tile.yaml,$(TILE_EQ_NETLIST))
 
 $(TILE_EQ_DIR)/passed: $(TILE_EQ_DIR)/inputs.sha256 $(TILE_NETLIST)
-	@echo "eqcheck-tile: $(TILE_EQ_NETLIST) against the RTL, log in $(@D)/eqcheck.log"
+	@echo "equiv-tile: $(TILE_EQ_NETLIST) against the RTL, log in $(@D)/eqcheck.log"
 	@rm -rf $(@D)/in $(@D)/report.json $@
 	@mkdir -p $(@D)/in
 	@$(SYNTH) ref --top raster_tile $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
@@ -151,7 +151,7 @@ $(TILE_EQ_DIR)/passed: $(TILE_EQ_DIR)/inputs.sha256 $(TILE_NETLIST)
 	@sed 's|@LIBERTY@|[$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))]|' tools/eqcheck_tile.yaml > $(@D)/job.yaml
 	@cd $$(realpath $(@D)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	  grep -h "Verdict" eqcheck.log; \
-	  if [ $$status -eq 0 ]; then grep -h "Verdict" eqcheck.log > passed; else echo "eqcheck-tile: exit $$status, not proved"; exit 1; fi
+	  if [ $$status -eq 0 ]; then grep -h "Verdict" eqcheck.log > passed; else echo "equiv-tile: exit $$status, not proved"; exit 1; fi
 
 # Tool presence, for CI
 .PHONY: check-tools
