@@ -23,7 +23,7 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
 	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
-	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, eqcheck-tile: single stages"
+	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, equiv-tile: single stages"
 
 # Continuous integration
 # The function checks and the layout run side by side (make -j2 ci): the mutants take most of the time.
@@ -45,7 +45,7 @@ ci-layout:
 # Place the tile, prove its placed netlist equal to the RTL, and place the top
 ci-flow:
 	$(MAKE) legalize-tile
-	$(MAKE) eqcheck-tile TILE_EQ_NETLIST=build/raster_tile/legalize/raster_tile.v
+	$(MAKE) equiv-tile TILE_EQ_NETLIST=build/raster_tile/legalize/raster_tile.v
 	$(MAKE) legalize-top
 
 # Hold each level's constraints and taps to the limits before routing

@@ -107,7 +107,7 @@ The sign-off modes hold ``scan_en`` by case analysis and are not changed by this
 Equivalence
 -----------
 
-``make eqcheck-tile`` proved the tile netlist equal to the RTL, with ``scan_en`` held low
+``make equiv-tile`` proved the tile netlist equal to the RTL, with ``scan_en`` held low
 and the scan outputs taken off both designs::
 
   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
