@@ -57,8 +57,12 @@ about 300 ps after the ``clk`` port and is balanced against the top's
 registers, and each tile adds about 220 ps. The plan's budget assumed 500 ps of
 insertion and 50 ps of derate. The third column is the layout of commit
 ``94b6f75``. The target stays open with its best figure (``signoff/pending``).
-A shorter top tree, with fewer levels below the bin bus's clock gates, is the
-next attempt.
+A fourth trial asked the tiles' clock pins for 120 ps ahead of the top's
+registers, so that the tiles' insertion would shrink. The tree builder made the
+top's registers later instead (597 ps of mean arrival at SS against 537), and
+hold after the tree missed by 49 ps at FF, so the run was stopped there. A
+shorter top tree, with fewer levels below the bin bus's clock gates, is the next
+attempt.
 
 RTL change
 ----------

@@ -55,7 +55,8 @@ the top's drop comes from a sign-off run of power and drop with them.
   timing against 100 ps. The registers' own arrivals spread by 33.9 ps; the
   rest is the 5% derates on 524 ps of insertion delay, which the plan put at
   about 500 ps and 50 ps. Three layouts were tried (LVT clock buffers, SLVT
-  ones, and a tighter tile tree); see `runs/route_second.rst`.
+  ones, and a tighter tile tree), and a fourth, with the tiles' clock pins
+  asked early, was stopped after its tree; see `runs/route_second.rst`.
 * Each of the 16 scan chains through the tile row holds 5,940 flops (12 tiles
   of 495), against the plan's figure of about 5,000. More chains per tile
   would need new scan ports on the tile and the partition.
@@ -74,8 +75,8 @@ the top's drop comes from a sign-off run of power and drop with them.
   the requirements' estimates. Twelve tiles stay nearer 350,000 cells than
   sixteen (611,755). The sign-off configurations carry the specification's
   locked planned sizes, 56,000 cells for the tile and 28,000 for the top.
-* Five mutants survive the sign-off draws (one in the tile's, four in the top's), none of which changed a port in the
-  directed and random runs tried (simulation only, no proof): the enable of
+* Five mutants survive the sign-off draws (one in the tile's, four in the
+  top's), none of which changed a port in the directed and random runs tried (simulation only, no proof): the enable of
   the colour interpolation's output register, the colour-read enable of a
   blended quad, the reset of one stage of the pipelined quad count, one bit of
   the command guard after a core reset, and the early end of an empty command.
