@@ -15,8 +15,9 @@ routed top of commit `94b6f75`.
 
 The design is **not signed off**. Both levels reach GDS with no router
 violation, and the tile's sign-off run gives SIGNOFF PASS. The top's run
-passes every check but the static IR drop. The skew across the tiles' registers in flat timing misses its
-limit, and the partition's scan chains are longer than planned
+passes every check but the static IR drop. The skew across the tiles'
+registers in flat timing misses its limit, and the partition's scan chains are
+longer than planned
 (`signoff/pending`). The RTL is frozen at commit `31b23c0`.
 
 ## Targets and results
@@ -76,10 +77,11 @@ the top's drop comes from a sign-off run of power and drop with them.
   sixteen (611,755). The sign-off configurations carry the specification's
   locked planned sizes, 56,000 cells for the tile and 28,000 for the top.
 * Five mutants survive the sign-off draws (one in the tile's, four in the
-  top's), none of which changed a port in the directed and random runs tried (simulation only, no proof): the enable of
-  the colour interpolation's output register, the colour-read enable of a
-  blended quad, the reset of one stage of the pipelined quad count, one bit of
-  the command guard after a core reset, and the early end of an empty command.
+  top's), none of which changed a port in the directed and random runs tried
+  (simulation only, no proof): the enable of the colour interpolation's output
+  register, the colour-read enable of a blended quad, the reset of one stage of
+  the pipelined quad count, one bit of the command guard after a core reset,
+  and the early end of an empty command.
 * The diagonal split reaches 41.87 fragments a cycle, where the review
   expected about 44; the row look-ahead costs one cycle for every row that
   holds no covered quad.
