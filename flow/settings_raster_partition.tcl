@@ -34,6 +34,9 @@ set power_straps {
   M9 {1.6 2.4 8.0 2.0}
 }
 set sram_strap {M5 0.12 0.216 2.088 0.6}
+# Give the SRAM row straps of its own on M6 and M7, joined up to the M8 mesh: each SRAM's power enters its
+# M4 bars at one corner, and on the core grid's M6 and M7 alone the drop there was 5.6%.
+set sram_upper_straps {M6 {0.288 0.32 3.6 0.9} M7 {0.544 0.64 4.18 0.5}}
 
 # Package bumps: one grid for each rail, each bump a square pad on M9
 # The grids sit so that each rail has a row of bumps in the band between the tiles and the SRAMs, which

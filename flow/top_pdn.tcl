@@ -29,12 +29,19 @@ add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tile_grid -macro -cells $tile_master
 add_pdn_connect -grid tile_grid -layers {M5 M6}
 
-# Cross the SRAMs' M4 supply bars with M5 straps of their own
+# Cross the SRAMs' M4 supply bars with M5 straps of their own, and join them to the M8 mesh through M6 and M7
+# straps of their own
 define_pdn_grid -name sram_grid -macro -cells $sram_master -halo $macro_halo -starts_with POWER
 lassign $sram_strap layer width spacing pitch offset
 add_pdn_stripe -grid sram_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid sram_grid -layers {M4 M5}
+foreach {layer strap} $sram_upper_straps {
+  lassign $strap width spacing pitch offset
+  add_pdn_stripe -grid sram_grid -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid sram_grid -layers {M5 M6}
+add_pdn_connect -grid sram_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram_grid -layers {M7 M8}
 
 pdngen
 
