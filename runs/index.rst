@@ -176,3 +176,23 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``route_second.rst``
+   * - route-3
+     - top
+     - GDS, whole sign-off (SRAM row grid)
+     - +24.7
+     - 0
+     - +12.6 (FF)
+     - none
+     - 0
+     - 6,684
+     - ``route_second.rst``
+   * - flat-3
+     - partition
+     - flat timing, both levels' final layouts
+     - +10.7
+     - 0
+     - +12.2 (FF)
+     - 
+     - 
+     - 
+     - ``route_second.rst``

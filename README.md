@@ -11,7 +11,7 @@ slave at half the core clock. The specification is in `doc/` (the plan in
 ![Routed partition: 12 tiles along the south edge, SRAM groups along the north edge, the top's wires in the band between](doc/images/raster_partition_routed.png)
 
 The picture is drawn by `scripts/draw_layout.tcl` (`make pictures`) from the
-routed top of commit `94b6f75`.
+routed top of commit `fd67fda`.
 
 The design is **not signed off**. Both levels reach GDS with no router
 violation, and the tile's sign-off run gives SIGNOFF PASS. The top's run
@@ -22,27 +22,26 @@ longer than planned
 
 ## Targets and results
 
-Figures come from the layout of commit `94b6f75` (`make layout`, 8 threads),
-its sign-off runs and `make check-flat`, recorded in `runs/route_second.rst`;
-the bench figures come from the bench of that RTL. The one later change to the
-layout's inputs moves the bump feed points, which leaves the layout as it was;
-the top's drop comes from a sign-off run of power and drop with them.
+Figures come from the layout of commit `fd67fda` (`make layout`, 8 threads;
+the tile's layout is unchanged since commit `94b6f75`), its sign-off runs,
+`make check-flat` and `make checks`, recorded in `runs/route_second.rst`. The
+bench figures come from the bench of the frozen RTL.
 
 | target | specification | result | status |
 |---|---|---|---|
 | fill rate, full-bin opaque triangles | at least 46 fragments a cycle (48 peak) | 47.49 | met |
 | colour resolve | at most 384 cycles of write data | 384 | met |
 | small triangles accepted | the port's rate, one every 3 cycles | 0.333 a cycle | met |
-| setup at SS, 1.0 GHz | no negative slack | tile +35.4 ps, top +38.9 ps (sign-off); flat +28.5 ps | met |
-| hold at SS and FF | no negative slack | tile +11.7 ps, top +10.6 ps at FF (sign-off); flat +9.2 ps | met |
-| tile-to-tile boundaries, flat timing | setup and hold met at all 11, SS and FF | worst setup +134.6 ps (SS), worst hold +49.1 ps (FF) | met |
-| clock skew across all tiles | 100 ps | 112.4 ps at SS, 76.8 ps at FF (derates counted) | **missed** |
+| setup at SS, 1.0 GHz | no negative slack | tile +35.4 ps, top +24.7 ps (sign-off); flat +10.7 ps | met |
+| hold at SS and FF | no negative slack | tile +11.7 ps, top +12.6 ps at FF (sign-off); flat +12.2 ps | met |
+| tile-to-tile boundaries, flat timing | setup and hold met at all 11, SS and FF | worst setup +156.6 ps (SS), worst hold +49.4 ps (FF) | met |
+| clock skew across all tiles | 100 ps | 106.1 ps at SS, 75.0 ps at FF (derates counted) | **missed** |
 | tile utilization | 58% | 58% set, 60.4% placed, 65.5% routed | met |
 | channels between tiles | at most 10 um | 8.64 um | met |
 | outline | about 6:1 | 6.02:1 (1099.4 x 182.5 um) | met |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as required; 0 router violations at both levels | met |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.12% per rail; top 5.63% VDD, 5.33% VSS with the moved bump grids (7.56% and 5.59% before) | **missed** at the top |
-| SLVT share | at most 35% of cells | tile 20.0%, top 16.7%, partition 19.6% | met |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.12% per rail; top 3.04% VDD, 2.28% VSS (7.56% and 5.59% before the bump grids and the SRAM row's straps) | **missed** at the top |
+| SLVT share | at most 35% of cells | tile 20.0%, top 15.1%, partition 19.5% | met |
 | hold buffers | under 8% of tile cell area | 4.87% | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | tile and top pass `equiv` and `rtl` | met |
 | testbench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; tile 30 and 19, top 28 and 18 caught; coverage of lines and branches 100% tile, 99.8% top | met |
@@ -52,26 +51,32 @@ the top's drop comes from a sign-off run of power and drop with them.
 
 ## What is open
 
-* The skew across the registers of all 12 tiles reads 112.4 ps at SS in flat
-  timing against 100 ps. The registers' own arrivals spread by 33.9 ps; the
-  rest is the 5% derates on 524 ps of insertion delay, which the plan put at
+* The skew across the registers of all 12 tiles reads 106.1 ps at SS in flat
+  timing against 100 ps. The registers' own arrivals spread by 35.3 ps; the
+  rest is the 5% derates on 466 ps of insertion delay, which the plan put at
   about 500 ps and 50 ps. Three layouts were tried (LVT clock buffers, SLVT
-  ones, and a tighter tile tree), and a fourth, with the tiles' clock pins
-  asked early, was stopped after its tree; see `runs/route_second.rst`.
+  ones, and a tighter tile tree, 133.6 to 112.4 ps), a fourth, with the tiles'
+  clock pins asked early, was stopped after its tree, and the SRAM row grid,
+  which shortened the top's trees, brought it to 106.1 ps; see
+  `runs/route_second.rst`.
 * Each of the 16 scan chains through the tile row holds 5,940 flops (12 tiles
   of 495), against the plan's figure of about 5,000. More chains per tile
   would need new scan ports on the tile and the partition.
-* The top's static drop is 5.63% on VDD and 5.33% on VSS against its share of
-  2.25%, worst at the SRAMs along the north edge, whose power enters their M4
-  bars at one corner, and at the cells beside them. The bump grids were moved so
-  that each rail has a row over the band (from 7.56% and 5.59%). A denser grid
-  over the SRAMs left via spacing markers, and an M5 strap at the end of their
-  bars gained nothing; a grid region of its own over the SRAM row is the next
-  step (`runs/route_second.rst`).
-* `make signoff` was not run as one command from a clean checkout in this
-  pass. Its steps were run one at a time on the layout above: `make layout`,
-  the whole sign-off of the tile and then of the top, `make checks` on the
-  final layouts and `make check-flat`.
+* The top's static drop is 3.04% on VDD and 2.28% on VSS against its share of
+  2.25%, worst at the north-east corner, by the SRAM row. The bump grids were
+  moved so that each rail has a row over the band (7.56% and 5.59% to 5.63% and
+  5.33%), and the SRAM row got M6 and M7 straps of its own (to 3.04% and 2.28%);
+  a denser SRAM grid that left via markers and an M5 strap at the SRAMs' bars
+  were tried too (`runs/route_second.rst`). A bump row nearer the north-east
+  corner, or wider M8 and M9 straps there, is the next step.
+* `make signoff` has not run to its end as one command. Started from a clean
+  checkout of commit `683a3ea`, it reproduced the layout of both levels exactly
+  (the same slack at both corners), passed 22 of the tile's sign-off checks
+  with 21 figures equal to the recorded ones, and was stopped in the tile's
+  power check to free the machine for the SRAM row grid. Its
+  steps were run one at a time on the layout above: `make layout`, the whole
+  sign-off of the tile and then of the top, `make checks` on the final layouts
+  and `make check-flat`.
 * The tile (37,078 cells) and the partition (462,712 cells) are a third above
   the requirements' estimates. Twelve tiles stay nearer 350,000 cells than
   sixteen (611,755). The sign-off configurations carry the specification's
