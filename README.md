@@ -17,8 +17,7 @@ The design is **not signed off**. Both levels reach GDS with no router
 violation, and the tile's sign-off run gives SIGNOFF PASS. The top's run
 passes every check but the static IR drop. The skew across the tiles'
 registers in flat timing misses its limit, and the partition's scan chains are
-longer than planned
-(`signoff/pending`). The RTL is frozen at commit `31b23c0`.
+longer than planned (`signoff/pending`). The RTL is frozen at commit `31b23c0`.
 
 ## Targets and results
 
@@ -47,7 +46,7 @@ bench figures come from the bench of the frozen RTL.
 | testbench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; tile 30 and 19, top 28 and 18 caught; coverage of lines and branches 100% tile, 99.8% top | met |
 | scan chains | about 5,000 flops a chain | 5,940 in each of the 16 chains through the tile row | **missed** |
 | cells | tile about 28,000, top about 14,000 | tile 37,078, top 17,776, partition 462,712 (synthesis) | planned size corrected |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top fails `ir` alone | open |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, `ir` pending) | open |
 
 ## What is open
 
