@@ -4,6 +4,7 @@
 #   SYNTH, LAYOUT, SIMULATE, EQUIV       the four tools' commands
 #   LAYOUT_RUN                           runs an OpenROAD Tcl script in laypnr: $(LAYOUT_RUN) script.tcl
 #   OPENROAD_EXE                         laypnr's path, for the stock flow's make
+#   ROUTED_REPAIR                        the timing ECO's repair on the routed database, sourced by flow/eco.tcl
 #   ASAP7_DIR, SLOW_LIBS, FAST_LIBS, TYPICAL_LIBS, SRAM_LIB, SRAM_LEF, CELL_LEFS
 #   TILE_RTL, TOP_RTL                    the RTL that each level synthesizes
 #   TILE_SDC, TILE_VIEWS_SDC, TOP_SDC    constraints (the views variant has no port drivers)
@@ -21,6 +22,7 @@ EQUIV      ?= eqcheck
 THREADS    ?= 8
 LAYOUT_RUN  = $(LAYOUT) -no_init -no_splash -exit -threads $(THREADS)
 OPENROAD_EXE := $(shell command -v $(LAYOUT))
+export ROUTED_REPAIR = tools/routed_repair.tcl
 
 comma := ,
 space := $() $()
