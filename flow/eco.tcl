@@ -5,9 +5,7 @@ source flow/open_design.tcl
 source flow/report_tools.tcl
 
 # Repair the last setup and hold misses on extracted parasitics, and route each round's changes
-# The router's own rounds keep a round only if it gains, and leave every other net where it lies.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $kit_extraction_rules]
+source $::env(ROUTED_REPAIR)
 
 # Check the routing that the rounds left
 detailed_route -check_only -output_drc $stage_dir/drc.rpt -verbose 1

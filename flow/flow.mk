@@ -38,13 +38,13 @@ legalize_top_scripts = flow/legalize.tcl
 cts_tile_scripts = flow/tile_cts.tcl flow/report_tools.tcl
 groute_tile_scripts = flow/groute.tcl flow/report_tools.tcl
 droute_tile_scripts = flow/droute.tcl
-eco_tile_scripts = flow/eco.tcl flow/report_tools.tcl
+eco_tile_scripts = flow/eco.tcl flow/report_tools.tcl $(ROUTED_REPAIR)
 fill_tile_scripts = flow/fill.tcl
 final_tile_scripts = flow/final.tcl flow/report_tools.tcl
 cts_top_scripts = flow/top_cts.tcl flow/report_tools.tcl
 groute_top_scripts = flow/groute.tcl flow/report_tools.tcl
 droute_top_scripts = flow/droute.tcl
-eco_top_scripts = flow/eco.tcl flow/report_tools.tcl
+eco_top_scripts = flow/eco.tcl flow/report_tools.tcl $(ROUTED_REPAIR)
 fill_top_scripts = flow/fill.tcl
 final_top_scripts = flow/final.tcl flow/report_tools.tcl
 
