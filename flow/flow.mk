@@ -68,7 +68,7 @@ build/%: export CORNERS = SS
 $(foreach stage,$(ROUTE_STAGES),build/raster_tile/$(stage)/% build/raster_partition/$(stage)/%): export CORNERS = SS FF
 
 # Lines of a stage's log that make prints
-STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote|Slack at|TNS |Clock .* at|Register clock|Hold buffers|Router violations|Overflow|SRAM clock)
+STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote|Slack at|TNS |Clock .* at|Tile clock|Register clock|Hold buffers|Router violations|Overflow|SRAM clock)
 
 # Inputs of every stage of a level
 FLOW_COMMON = flow/open_design.tcl flow/settings_asap7.tcl

@@ -108,11 +108,28 @@ proc report_clock_means {} {
   }
 }
 
+# Print the spread of the clock arrival at the tiles' clock pins, corner by corner, at a level that holds tiles
+# Every register of a tile follows its pin, so this spread adds to the skew across the tiles.
+proc report_tile_clocks {} {
+  global kit_corners tile_master
+  if {![info exists tile_master]} { return }
+  set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $tile_master"] \
+    -filter "direction == input && is_clock"]
+  foreach corner $kit_corners {
+    set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts [format "Tile clock pins at %s: %d pins, %.1f to %.1f ps, spread %.1f ps" $corner [llength $pins] \
+      $low $high [expr {$high - $low}]]
+  }
+}
+
 # Print every stage figure of a timed layout
 proc report_stage {} {
   report_corner_slacks
   report_clock_figures
   report_clock_means
+  report_tile_clocks
   report_cell_figures
   report_design_area
 }
