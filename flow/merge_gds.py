@@ -58,5 +58,9 @@ if empty:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
-layout.write(args.out)
+
+# Write no time stamps, so that an unchanged layout gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(args.out, save_options)
 print(f"merge_gds: wrote {args.out} with top cell {top.name}")
