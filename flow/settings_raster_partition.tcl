@@ -25,15 +25,19 @@ set pin_order_file flow/raster_partition.pins
 
 # Power grid: rails, M5 to M7 straps that reach the rails, the tiles and the SRAMs,
 # and an M8 and M9 mesh that carries the supply from the bumps
+# M5 straps every 2.592 um, as in the tile: at 10.8 um the cells between the SRAMs sat up to 5 um along
+# their thin rails from the nearest strap, and the clock buffers there dropped 3%. M8 and M9 straps are
+# 2 um wide, the deck's widest, since the supply reaches the SRAM row over M9 from the bump rows below.
 set rail_width 0.018
 set power_straps {
-  M5 {0.12 0.216 10.8 2.7}
+  M5 {0.12 0.216 2.592 0.648}
   M6 {0.288 0.32 10.8 2.7}
   M7 {0.544 0.64 21.6 5.4}
-  M8 {1.6 2.4 8.0 2.0}
-  M9 {1.6 2.4 8.0 2.0}
+  M8 {2.0 2.0 8.0 2.0}
+  M9 {2.0 2.0 8.0 2.0}
 }
-set sram_strap {M5 0.12 0.216 2.088 0.6}
+# Cross the SRAMs' 0.096 um supply bars with an M5 strap of each rail every 1.044 um, for twice the cuts
+set sram_strap {M5 0.12 0.216 1.044 0.6}
 # Give the SRAM row straps of its own on M6 and M7, joined up to the M8 mesh: each SRAM's power enters its
 # M4 bars at one corner, and on the core grid's M6 and M7 alone the drop there was 5.6%.
 set sram_upper_straps {M6 {0.288 0.32 3.6 0.9} M7 {0.544 0.64 4.18 0.5}}
