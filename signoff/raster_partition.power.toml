@@ -739,63 +739,63 @@ sources.VSS = [
   ["M9", 94.000, 166.000],
   ["M9", 94.000, 170.000],
   ["M9", 94.000, 174.000],
-  ["M9", 157.600, 12.000],
-  ["M9", 157.600, 16.000],
-  ["M9", 157.600, 20.000],
-  ["M9", 157.600, 24.000],
-  ["M9", 157.600, 28.000],
+  ["M9", 157.500, 12.000],
+  ["M9", 157.500, 16.000],
+  ["M9", 157.500, 20.000],
+  ["M9", 157.500, 24.000],
+  ["M9", 157.500, 28.000],
   ["M9", 150.000, 12.000],
   ["M9", 150.000, 16.000],
   ["M9", 150.000, 20.000],
   ["M9", 150.000, 24.000],
   ["M9", 150.000, 28.000],
-  ["M9", 142.400, 12.000],
-  ["M9", 142.400, 16.000],
-  ["M9", 142.400, 20.000],
-  ["M9", 142.400, 24.000],
-  ["M9", 142.400, 28.000],
-  ["M9", 157.600, 62.000],
-  ["M9", 157.600, 66.000],
-  ["M9", 157.600, 70.000],
-  ["M9", 157.600, 74.000],
-  ["M9", 157.600, 78.000],
+  ["M9", 142.500, 12.000],
+  ["M9", 142.500, 16.000],
+  ["M9", 142.500, 20.000],
+  ["M9", 142.500, 24.000],
+  ["M9", 142.500, 28.000],
+  ["M9", 157.500, 62.000],
+  ["M9", 157.500, 66.000],
+  ["M9", 157.500, 70.000],
+  ["M9", 157.500, 74.000],
+  ["M9", 157.500, 78.000],
   ["M9", 150.000, 62.000],
   ["M9", 150.000, 66.000],
   ["M9", 150.000, 70.000],
   ["M9", 150.000, 74.000],
   ["M9", 150.000, 78.000],
-  ["M9", 142.400, 62.000],
-  ["M9", 142.400, 66.000],
-  ["M9", 142.400, 70.000],
-  ["M9", 142.400, 74.000],
-  ["M9", 142.400, 78.000],
-  ["M9", 157.600, 112.000],
-  ["M9", 157.600, 116.000],
-  ["M9", 157.600, 120.000],
-  ["M9", 157.600, 124.000],
-  ["M9", 157.600, 128.000],
+  ["M9", 142.500, 62.000],
+  ["M9", 142.500, 66.000],
+  ["M9", 142.500, 70.000],
+  ["M9", 142.500, 74.000],
+  ["M9", 142.500, 78.000],
+  ["M9", 157.500, 112.000],
+  ["M9", 157.500, 116.000],
+  ["M9", 157.500, 120.000],
+  ["M9", 157.500, 124.000],
+  ["M9", 157.500, 128.000],
   ["M9", 150.000, 112.000],
   ["M9", 150.000, 116.000],
   ["M9", 150.000, 120.000],
   ["M9", 150.000, 124.000],
   ["M9", 150.000, 128.000],
-  ["M9", 142.400, 112.000],
-  ["M9", 142.400, 116.000],
-  ["M9", 142.400, 120.000],
-  ["M9", 142.400, 124.000],
-  ["M9", 142.400, 128.000],
-  ["M9", 157.600, 162.000],
-  ["M9", 157.600, 166.000],
-  ["M9", 157.600, 170.000],
-  ["M9", 157.600, 174.000],
+  ["M9", 142.500, 112.000],
+  ["M9", 142.500, 116.000],
+  ["M9", 142.500, 120.000],
+  ["M9", 142.500, 124.000],
+  ["M9", 142.500, 128.000],
+  ["M9", 157.500, 162.000],
+  ["M9", 157.500, 166.000],
+  ["M9", 157.500, 170.000],
+  ["M9", 157.500, 174.000],
   ["M9", 150.000, 162.000],
   ["M9", 150.000, 166.000],
   ["M9", 150.000, 170.000],
   ["M9", 150.000, 174.000],
-  ["M9", 142.400, 162.000],
-  ["M9", 142.400, 166.000],
-  ["M9", 142.400, 170.000],
-  ["M9", 142.400, 174.000],
+  ["M9", 142.500, 162.000],
+  ["M9", 142.500, 166.000],
+  ["M9", 142.500, 170.000],
+  ["M9", 142.500, 174.000],
   ["M9", 206.000, 12.000],
   ["M9", 206.000, 16.000],
   ["M9", 206.000, 20.000],
@@ -910,63 +910,63 @@ sources.VSS = [
   ["M9", 294.000, 166.000],
   ["M9", 294.000, 170.000],
   ["M9", 294.000, 174.000],
-  ["M9", 357.600, 12.000],
-  ["M9", 357.600, 16.000],
-  ["M9", 357.600, 20.000],
-  ["M9", 357.600, 24.000],
-  ["M9", 357.600, 28.000],
+  ["M9", 357.500, 12.000],
+  ["M9", 357.500, 16.000],
+  ["M9", 357.500, 20.000],
+  ["M9", 357.500, 24.000],
+  ["M9", 357.500, 28.000],
   ["M9", 350.000, 12.000],
   ["M9", 350.000, 16.000],
   ["M9", 350.000, 20.000],
   ["M9", 350.000, 24.000],
   ["M9", 350.000, 28.000],
-  ["M9", 342.400, 12.000],
-  ["M9", 342.400, 16.000],
-  ["M9", 342.400, 20.000],
-  ["M9", 342.400, 24.000],
-  ["M9", 342.400, 28.000],
-  ["M9", 357.600, 62.000],
-  ["M9", 357.600, 66.000],
-  ["M9", 357.600, 70.000],
-  ["M9", 357.600, 74.000],
-  ["M9", 357.600, 78.000],
+  ["M9", 342.500, 12.000],
+  ["M9", 342.500, 16.000],
+  ["M9", 342.500, 20.000],
+  ["M9", 342.500, 24.000],
+  ["M9", 342.500, 28.000],
+  ["M9", 357.500, 62.000],
+  ["M9", 357.500, 66.000],
+  ["M9", 357.500, 70.000],
+  ["M9", 357.500, 74.000],
+  ["M9", 357.500, 78.000],
   ["M9", 350.000, 62.000],
   ["M9", 350.000, 66.000],
   ["M9", 350.000, 70.000],
   ["M9", 350.000, 74.000],
   ["M9", 350.000, 78.000],
-  ["M9", 342.400, 62.000],
-  ["M9", 342.400, 66.000],
-  ["M9", 342.400, 70.000],
-  ["M9", 342.400, 74.000],
-  ["M9", 342.400, 78.000],
-  ["M9", 357.600, 112.000],
-  ["M9", 357.600, 116.000],
-  ["M9", 357.600, 120.000],
-  ["M9", 357.600, 124.000],
-  ["M9", 357.600, 128.000],
+  ["M9", 342.500, 62.000],
+  ["M9", 342.500, 66.000],
+  ["M9", 342.500, 70.000],
+  ["M9", 342.500, 74.000],
+  ["M9", 342.500, 78.000],
+  ["M9", 357.500, 112.000],
+  ["M9", 357.500, 116.000],
+  ["M9", 357.500, 120.000],
+  ["M9", 357.500, 124.000],
+  ["M9", 357.500, 128.000],
   ["M9", 350.000, 112.000],
   ["M9", 350.000, 116.000],
   ["M9", 350.000, 120.000],
   ["M9", 350.000, 124.000],
   ["M9", 350.000, 128.000],
-  ["M9", 342.400, 112.000],
-  ["M9", 342.400, 116.000],
-  ["M9", 342.400, 120.000],
-  ["M9", 342.400, 124.000],
-  ["M9", 342.400, 128.000],
-  ["M9", 357.600, 162.000],
-  ["M9", 357.600, 166.000],
-  ["M9", 357.600, 170.000],
-  ["M9", 357.600, 174.000],
+  ["M9", 342.500, 112.000],
+  ["M9", 342.500, 116.000],
+  ["M9", 342.500, 120.000],
+  ["M9", 342.500, 124.000],
+  ["M9", 342.500, 128.000],
+  ["M9", 357.500, 162.000],
+  ["M9", 357.500, 166.000],
+  ["M9", 357.500, 170.000],
+  ["M9", 357.500, 174.000],
   ["M9", 350.000, 162.000],
   ["M9", 350.000, 166.000],
   ["M9", 350.000, 170.000],
   ["M9", 350.000, 174.000],
-  ["M9", 342.400, 162.000],
-  ["M9", 342.400, 166.000],
-  ["M9", 342.400, 170.000],
-  ["M9", 342.400, 174.000],
+  ["M9", 342.500, 162.000],
+  ["M9", 342.500, 166.000],
+  ["M9", 342.500, 170.000],
+  ["M9", 342.500, 174.000],
   ["M9", 406.000, 12.000],
   ["M9", 406.000, 16.000],
   ["M9", 406.000, 20.000],
@@ -1081,63 +1081,63 @@ sources.VSS = [
   ["M9", 494.000, 166.000],
   ["M9", 494.000, 170.000],
   ["M9", 494.000, 174.000],
-  ["M9", 557.600, 12.000],
-  ["M9", 557.600, 16.000],
-  ["M9", 557.600, 20.000],
-  ["M9", 557.600, 24.000],
-  ["M9", 557.600, 28.000],
+  ["M9", 557.500, 12.000],
+  ["M9", 557.500, 16.000],
+  ["M9", 557.500, 20.000],
+  ["M9", 557.500, 24.000],
+  ["M9", 557.500, 28.000],
   ["M9", 550.000, 12.000],
   ["M9", 550.000, 16.000],
   ["M9", 550.000, 20.000],
   ["M9", 550.000, 24.000],
   ["M9", 550.000, 28.000],
-  ["M9", 542.400, 12.000],
-  ["M9", 542.400, 16.000],
-  ["M9", 542.400, 20.000],
-  ["M9", 542.400, 24.000],
-  ["M9", 542.400, 28.000],
-  ["M9", 557.600, 62.000],
-  ["M9", 557.600, 66.000],
-  ["M9", 557.600, 70.000],
-  ["M9", 557.600, 74.000],
-  ["M9", 557.600, 78.000],
+  ["M9", 542.500, 12.000],
+  ["M9", 542.500, 16.000],
+  ["M9", 542.500, 20.000],
+  ["M9", 542.500, 24.000],
+  ["M9", 542.500, 28.000],
+  ["M9", 557.500, 62.000],
+  ["M9", 557.500, 66.000],
+  ["M9", 557.500, 70.000],
+  ["M9", 557.500, 74.000],
+  ["M9", 557.500, 78.000],
   ["M9", 550.000, 62.000],
   ["M9", 550.000, 66.000],
   ["M9", 550.000, 70.000],
   ["M9", 550.000, 74.000],
   ["M9", 550.000, 78.000],
-  ["M9", 542.400, 62.000],
-  ["M9", 542.400, 66.000],
-  ["M9", 542.400, 70.000],
-  ["M9", 542.400, 74.000],
-  ["M9", 542.400, 78.000],
-  ["M9", 557.600, 112.000],
-  ["M9", 557.600, 116.000],
-  ["M9", 557.600, 120.000],
-  ["M9", 557.600, 124.000],
-  ["M9", 557.600, 128.000],
+  ["M9", 542.500, 62.000],
+  ["M9", 542.500, 66.000],
+  ["M9", 542.500, 70.000],
+  ["M9", 542.500, 74.000],
+  ["M9", 542.500, 78.000],
+  ["M9", 557.500, 112.000],
+  ["M9", 557.500, 116.000],
+  ["M9", 557.500, 120.000],
+  ["M9", 557.500, 124.000],
+  ["M9", 557.500, 128.000],
   ["M9", 550.000, 112.000],
   ["M9", 550.000, 116.000],
   ["M9", 550.000, 120.000],
   ["M9", 550.000, 124.000],
   ["M9", 550.000, 128.000],
-  ["M9", 542.400, 112.000],
-  ["M9", 542.400, 116.000],
-  ["M9", 542.400, 120.000],
-  ["M9", 542.400, 124.000],
-  ["M9", 542.400, 128.000],
-  ["M9", 557.600, 162.000],
-  ["M9", 557.600, 166.000],
-  ["M9", 557.600, 170.000],
-  ["M9", 557.600, 174.000],
+  ["M9", 542.500, 112.000],
+  ["M9", 542.500, 116.000],
+  ["M9", 542.500, 120.000],
+  ["M9", 542.500, 124.000],
+  ["M9", 542.500, 128.000],
+  ["M9", 557.500, 162.000],
+  ["M9", 557.500, 166.000],
+  ["M9", 557.500, 170.000],
+  ["M9", 557.500, 174.000],
   ["M9", 550.000, 162.000],
   ["M9", 550.000, 166.000],
   ["M9", 550.000, 170.000],
   ["M9", 550.000, 174.000],
-  ["M9", 542.400, 162.000],
-  ["M9", 542.400, 166.000],
-  ["M9", 542.400, 170.000],
-  ["M9", 542.400, 174.000],
+  ["M9", 542.500, 162.000],
+  ["M9", 542.500, 166.000],
+  ["M9", 542.500, 170.000],
+  ["M9", 542.500, 174.000],
   ["M9", 606.000, 12.000],
   ["M9", 606.000, 16.000],
   ["M9", 606.000, 20.000],
@@ -1252,63 +1252,63 @@ sources.VSS = [
   ["M9", 694.000, 166.000],
   ["M9", 694.000, 170.000],
   ["M9", 694.000, 174.000],
-  ["M9", 757.600, 12.000],
-  ["M9", 757.600, 16.000],
-  ["M9", 757.600, 20.000],
-  ["M9", 757.600, 24.000],
-  ["M9", 757.600, 28.000],
+  ["M9", 757.500, 12.000],
+  ["M9", 757.500, 16.000],
+  ["M9", 757.500, 20.000],
+  ["M9", 757.500, 24.000],
+  ["M9", 757.500, 28.000],
   ["M9", 750.000, 12.000],
   ["M9", 750.000, 16.000],
   ["M9", 750.000, 20.000],
   ["M9", 750.000, 24.000],
   ["M9", 750.000, 28.000],
-  ["M9", 742.400, 12.000],
-  ["M9", 742.400, 16.000],
-  ["M9", 742.400, 20.000],
-  ["M9", 742.400, 24.000],
-  ["M9", 742.400, 28.000],
-  ["M9", 757.600, 62.000],
-  ["M9", 757.600, 66.000],
-  ["M9", 757.600, 70.000],
-  ["M9", 757.600, 74.000],
-  ["M9", 757.600, 78.000],
+  ["M9", 742.500, 12.000],
+  ["M9", 742.500, 16.000],
+  ["M9", 742.500, 20.000],
+  ["M9", 742.500, 24.000],
+  ["M9", 742.500, 28.000],
+  ["M9", 757.500, 62.000],
+  ["M9", 757.500, 66.000],
+  ["M9", 757.500, 70.000],
+  ["M9", 757.500, 74.000],
+  ["M9", 757.500, 78.000],
   ["M9", 750.000, 62.000],
   ["M9", 750.000, 66.000],
   ["M9", 750.000, 70.000],
   ["M9", 750.000, 74.000],
   ["M9", 750.000, 78.000],
-  ["M9", 742.400, 62.000],
-  ["M9", 742.400, 66.000],
-  ["M9", 742.400, 70.000],
-  ["M9", 742.400, 74.000],
-  ["M9", 742.400, 78.000],
-  ["M9", 757.600, 112.000],
-  ["M9", 757.600, 116.000],
-  ["M9", 757.600, 120.000],
-  ["M9", 757.600, 124.000],
-  ["M9", 757.600, 128.000],
+  ["M9", 742.500, 62.000],
+  ["M9", 742.500, 66.000],
+  ["M9", 742.500, 70.000],
+  ["M9", 742.500, 74.000],
+  ["M9", 742.500, 78.000],
+  ["M9", 757.500, 112.000],
+  ["M9", 757.500, 116.000],
+  ["M9", 757.500, 120.000],
+  ["M9", 757.500, 124.000],
+  ["M9", 757.500, 128.000],
   ["M9", 750.000, 112.000],
   ["M9", 750.000, 116.000],
   ["M9", 750.000, 120.000],
   ["M9", 750.000, 124.000],
   ["M9", 750.000, 128.000],
-  ["M9", 742.400, 112.000],
-  ["M9", 742.400, 116.000],
-  ["M9", 742.400, 120.000],
-  ["M9", 742.400, 124.000],
-  ["M9", 742.400, 128.000],
-  ["M9", 757.600, 162.000],
-  ["M9", 757.600, 166.000],
-  ["M9", 757.600, 170.000],
-  ["M9", 757.600, 174.000],
+  ["M9", 742.500, 112.000],
+  ["M9", 742.500, 116.000],
+  ["M9", 742.500, 120.000],
+  ["M9", 742.500, 124.000],
+  ["M9", 742.500, 128.000],
+  ["M9", 757.500, 162.000],
+  ["M9", 757.500, 166.000],
+  ["M9", 757.500, 170.000],
+  ["M9", 757.500, 174.000],
   ["M9", 750.000, 162.000],
   ["M9", 750.000, 166.000],
   ["M9", 750.000, 170.000],
   ["M9", 750.000, 174.000],
-  ["M9", 742.400, 162.000],
-  ["M9", 742.400, 166.000],
-  ["M9", 742.400, 170.000],
-  ["M9", 742.400, 174.000],
+  ["M9", 742.500, 162.000],
+  ["M9", 742.500, 166.000],
+  ["M9", 742.500, 170.000],
+  ["M9", 742.500, 174.000],
   ["M9", 806.000, 12.000],
   ["M9", 806.000, 16.000],
   ["M9", 806.000, 20.000],
@@ -1423,63 +1423,63 @@ sources.VSS = [
   ["M9", 894.000, 166.000],
   ["M9", 894.000, 170.000],
   ["M9", 894.000, 174.000],
-  ["M9", 957.600, 12.000],
-  ["M9", 957.600, 16.000],
-  ["M9", 957.600, 20.000],
-  ["M9", 957.600, 24.000],
-  ["M9", 957.600, 28.000],
+  ["M9", 957.500, 12.000],
+  ["M9", 957.500, 16.000],
+  ["M9", 957.500, 20.000],
+  ["M9", 957.500, 24.000],
+  ["M9", 957.500, 28.000],
   ["M9", 950.000, 12.000],
   ["M9", 950.000, 16.000],
   ["M9", 950.000, 20.000],
   ["M9", 950.000, 24.000],
   ["M9", 950.000, 28.000],
-  ["M9", 942.400, 12.000],
-  ["M9", 942.400, 16.000],
-  ["M9", 942.400, 20.000],
-  ["M9", 942.400, 24.000],
-  ["M9", 942.400, 28.000],
-  ["M9", 957.600, 62.000],
-  ["M9", 957.600, 66.000],
-  ["M9", 957.600, 70.000],
-  ["M9", 957.600, 74.000],
-  ["M9", 957.600, 78.000],
+  ["M9", 942.500, 12.000],
+  ["M9", 942.500, 16.000],
+  ["M9", 942.500, 20.000],
+  ["M9", 942.500, 24.000],
+  ["M9", 942.500, 28.000],
+  ["M9", 957.500, 62.000],
+  ["M9", 957.500, 66.000],
+  ["M9", 957.500, 70.000],
+  ["M9", 957.500, 74.000],
+  ["M9", 957.500, 78.000],
   ["M9", 950.000, 62.000],
   ["M9", 950.000, 66.000],
   ["M9", 950.000, 70.000],
   ["M9", 950.000, 74.000],
   ["M9", 950.000, 78.000],
-  ["M9", 942.400, 62.000],
-  ["M9", 942.400, 66.000],
-  ["M9", 942.400, 70.000],
-  ["M9", 942.400, 74.000],
-  ["M9", 942.400, 78.000],
-  ["M9", 957.600, 112.000],
-  ["M9", 957.600, 116.000],
-  ["M9", 957.600, 120.000],
-  ["M9", 957.600, 124.000],
-  ["M9", 957.600, 128.000],
+  ["M9", 942.500, 62.000],
+  ["M9", 942.500, 66.000],
+  ["M9", 942.500, 70.000],
+  ["M9", 942.500, 74.000],
+  ["M9", 942.500, 78.000],
+  ["M9", 957.500, 112.000],
+  ["M9", 957.500, 116.000],
+  ["M9", 957.500, 120.000],
+  ["M9", 957.500, 124.000],
+  ["M9", 957.500, 128.000],
   ["M9", 950.000, 112.000],
   ["M9", 950.000, 116.000],
   ["M9", 950.000, 120.000],
   ["M9", 950.000, 124.000],
   ["M9", 950.000, 128.000],
-  ["M9", 942.400, 112.000],
-  ["M9", 942.400, 116.000],
-  ["M9", 942.400, 120.000],
-  ["M9", 942.400, 124.000],
-  ["M9", 942.400, 128.000],
-  ["M9", 957.600, 162.000],
-  ["M9", 957.600, 166.000],
-  ["M9", 957.600, 170.000],
-  ["M9", 957.600, 174.000],
+  ["M9", 942.500, 112.000],
+  ["M9", 942.500, 116.000],
+  ["M9", 942.500, 120.000],
+  ["M9", 942.500, 124.000],
+  ["M9", 942.500, 128.000],
+  ["M9", 957.500, 162.000],
+  ["M9", 957.500, 166.000],
+  ["M9", 957.500, 170.000],
+  ["M9", 957.500, 174.000],
   ["M9", 950.000, 162.000],
   ["M9", 950.000, 166.000],
   ["M9", 950.000, 170.000],
   ["M9", 950.000, 174.000],
-  ["M9", 942.400, 162.000],
-  ["M9", 942.400, 166.000],
-  ["M9", 942.400, 170.000],
-  ["M9", 942.400, 174.000],
+  ["M9", 942.500, 162.000],
+  ["M9", 942.500, 166.000],
+  ["M9", 942.500, 170.000],
+  ["M9", 942.500, 174.000],
   ["M9", 1006.000, 12.000],
   ["M9", 1006.000, 16.000],
   ["M9", 1006.000, 20.000],
