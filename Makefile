@@ -11,6 +11,8 @@ include scripts/flat.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
+# Options of the whole sign-off runs, as --record to write their figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
 
@@ -65,8 +67,8 @@ ci-checks:
 signoff:
 	$(MAKE) layout
 	@status=0; \
-	  $(SIGNOFF) run $(TILE_CONFIG) || status=1; \
-	  $(SIGNOFF) run $(TOP_CONFIG) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_FLAGS) $(TILE_CONFIG) || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_FLAGS) $(TOP_CONFIG) || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
