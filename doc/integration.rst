@@ -47,7 +47,7 @@ Power
 -----
 
 The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
-1.6 um straps at an 8 um pitch for each rail. It expects the package's bumps
+2 um straps at an 8 um pitch for each rail. It expects the package's bumps
 on a 50 um grid for each rail, each a 16 um pad on M9, placed relative to the
 partition's lower-left corner with ``VDD`` bumps at x = 25 + 50i um and
 y = 45 + 50j um and ``VSS`` bumps at x = 50 + 50i um and y = 20 + 50j um.

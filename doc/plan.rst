@@ -154,6 +154,13 @@ arrival difference between them is an integration requirement (see the
 integration notes), and the constraints add it to the uncertainty between the
 two clocks.
 
+The core clock enters at the middle of the north edge and feeds one balanced
+tree to the 12 tile clock pins, the 48 SRAMs and the top's registers. Every
+register of a tile follows its tile's clock pin, so the spread of the pins adds
+directly to the skew across the tiles. The timing ECO therefore evens out the
+pins on the routed top by the threshold-voltage flavour of the buffers that
+serve one pin alone, which changes no footprint or wire.
+
 Core events never cross as single-cycle pulses, because the register clock sees
 only every second core edge. Counters and status live in the core domain and
 are read as stable values.
