@@ -65,7 +65,10 @@ set max_wire_length 150
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
 set sram_clock_lead 80
-set gated_port_clock_lead 20
+# Ask 30 ps for the port registers behind clock gates: with 20 ps the L2 write-data registers came 54 ps
+# after the mean once routed, and with 40 ps the gates themselves came so early that l2_rvalid missed
+# setup into the bus data gate by 36 ps
+set gated_port_clock_lead 30
 
 # Most that reg_clk may arrive ahead of clk at the registers, in mean arrival at SS; the flow can delay
 # reg_clk but not speed it up
