@@ -196,3 +196,53 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``route_second.rst``
+   * - route-4
+     - tile
+     - GDS, whole sign-off (release run)
+     - +35.4
+     - 0
+     - +11.7 (FF)
+     - none
+     - 0
+     - 6,898
+     - ``route_third.rst``
+   * - route-4
+     - top
+     - GDS, whole sign-off (release run, port register skew failed)
+     - +15.3
+     - 0
+     - +5.3
+     - none
+     - 0
+     - 6,960
+     - ``route_third.rst``
+   * - flat-4
+     - partition
+     - flat timing, both levels' final layouts
+     - +19.2
+     - 0
+     - +5.6 (FF)
+     - 
+     - 
+     - 
+     - ``route_third.rst``
+   * - route-5
+     - top
+     - GDS, whole sign-off (30 ps lead for gated port registers)
+     - +5.5
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 7,071
+     - ``route_third.rst``
+   * - flat-5
+     - partition
+     - flat timing, both levels' final layouts
+     - +30.7
+     - 0
+     - +5.2 (FF)
+     - 
+     - 
+     - 
+     - ``route_third.rst``
