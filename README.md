@@ -11,71 +11,71 @@ slave at half the core clock. The specification is in `doc/` (the plan in
 ![Routed partition: 12 tiles along the south edge, SRAM groups along the north edge, the top's wires in the band between](doc/images/raster_partition_routed.png)
 
 The picture is drawn by `scripts/draw_layout.tcl` (`make pictures`) from the
-routed top of commit `fd67fda`.
+routed top of commit `d169a06`.
 
-The design is **not signed off**. Both levels reach GDS with no router
-violation, and the tile's sign-off run gives SIGNOFF PASS. The top's run
-passes every check but the static IR drop. The skew across the tiles'
-registers in flat timing misses its limit, and the partition's scan chains are
-longer than planned (`signoff/pending`). The RTL is frozen at commit `31b23c0`.
+The design is **not signed off**, although both levels pass sign-off. The
+tile's run and the top's run give SIGNOFF PASS, and both levels reach GDS with
+no router violation. Two of the project's own targets miss. The skew across
+the tiles' registers in flat timing is 109.7 ps against 100 ps, and the
+partition's scan chains are longer than planned (`signoff/pending`). The RTL is
+frozen at commit `31b23c0`.
 
 ## Targets and results
 
-Figures come from the layout of commit `fd67fda` (`make layout`, 8 threads;
-the tile's layout is unchanged since commit `94b6f75`), its sign-off runs,
-`make check-flat` and `make checks`, recorded in `runs/route_second.rst`. The
-bench figures come from the bench of the frozen RTL.
+Figures come from the release run of `runs/route_third.rst`. `make signoff`
+(8 threads) rebuilt both levels from a clean checkout of commit `498c357` and
+signed off the tile. The top of commit `d169a06`, whose only change is its
+clock tree's lead for gated port registers, was then rebuilt in the same
+checkout on the unchanged tile and signed off, followed by `make checks` and
+`make check-flat`. The bench figures come from the bench of the frozen RTL.
 
 | target | specification | result | status |
 |---|---|---|---|
 | fill rate, full-bin opaque triangles | at least 46 fragments a cycle (48 peak) | 47.49 | met |
 | colour resolve | at most 384 cycles of write data | 384 | met |
 | small triangles accepted | the port's rate, one every 3 cycles | 0.333 a cycle | met |
-| setup at SS, 1.0 GHz | no negative slack | tile +35.4 ps, top +24.7 ps (sign-off); flat +10.7 ps | met |
-| hold at SS and FF | no negative slack | tile +11.7 ps, top +12.6 ps at FF (sign-off); flat +12.2 ps | met |
-| tile-to-tile boundaries, flat timing | setup and hold met at all 11, SS and FF | worst setup +156.6 ps (SS), worst hold +49.4 ps (FF) | met |
-| clock skew across all tiles | 100 ps | 106.1 ps at SS, 75.0 ps at FF (derates counted) | **missed** |
+| setup at SS, 1.0 GHz | no negative slack | tile +35.4 ps, top +5.5 ps (sign-off); flat +30.7 ps | met |
+| hold at SS and FF | no negative slack | tile +11.7 ps, top +4.5 ps (sign-off); flat +5.2 ps at FF | met |
+| tile-to-tile boundaries, flat timing | setup and hold met at all 11, SS and FF | worst setup +148.8 ps (SS), worst hold +49.2 ps (FF) | met |
+| clock skew across all tiles | 100 ps | 109.7 ps at SS, 77.6 ps at FF (derates counted) | **missed** |
 | tile utilization | 58% | 58% set, 60.4% placed, 65.5% routed | met |
 | channels between tiles | at most 10 um | 8.64 um | met |
 | outline | about 6:1 | 6.02:1 (1099.4 x 182.5 um) | met |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as required; 0 router violations at both levels | met |
-| static IR drop | 0.75% tile, 2.25% top | tile 0.12% per rail; top 3.04% VDD, 2.28% VSS (7.56% and 5.59% before the bump grids and the SRAM row's straps) | **missed** at the top |
-| SLVT share | at most 35% of cells | tile 20.0%, top 15.1%, partition 19.5% | met |
+| static IR drop | 0.75% tile, 2.25% top | tile 0.12% per rail; top 1.90% per rail (3.04% and 2.28% before the denser M5 and wider M8 and M9 straps) | met |
+| SLVT share | at most 35% of cells | tile 20.0%, top 15.6%, partition 19.5% | met |
 | hold buffers | under 8% of tile cell area | 4.87% | met |
 | equivalence | final netlist equal to the synthesized one and to the RTL | tile and top pass `equiv` and `rtl` | met |
 | testbench, mutants, coverage | all runs pass; 26 of 30 and 14 of 20 mutants; 90% of lines and branches | 12 of 12 runs; tile 30 and 19, top 28 and 18 caught; coverage of lines and branches 100% tile, 99.8% top | met |
 | scan chains | about 5,000 flops a chain | 5,940 in each of the 16 chains through the tile row | **missed** |
 | cells | tile about 28,000, top about 14,000 | tile 37,078, top 17,776, partition 462,712 (synthesis) | planned size corrected |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top SIGNOFF OPEN (29 checks pass, `ir` pending) | open |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (25 checks), top SIGNOFF PASS (29 checks) | met |
 
 ## What is open
 
-* The skew across the registers of all 12 tiles reads 106.1 ps at SS in flat
-  timing against 100 ps. The registers' own arrivals spread by 35.3 ps; the
-  rest is the 5% derates on 466 ps of insertion delay, which the plan put at
-  about 500 ps and 50 ps. Three layouts were tried (LVT clock buffers, SLVT
-  ones, and a tighter tile tree, 133.6 to 112.4 ps), a fourth, with the tiles'
-  clock pins asked early, was stopped after its tree, and the SRAM row grid,
-  which shortened the top's trees, brought it to 106.1 ps; see
-  `runs/route_second.rst`.
+* The skew across the registers of all 12 tiles reads 109.7 ps at SS in flat
+  timing against 100 ps. The registers' own arrivals spread by 30.5 ps, and
+  the rest is the 5% derates on 537 ps of insertion delay. The timing ECO now
+  evens out the 12 tile clock pins by the flavours of the buffers that serve one
+  pin alone (24.3 to 14.9 ps here). On the former power grid that gave
+  94.8 ps, but the denser grid that the static drop needed lengthened the top's
+  tree by 50 to 60 ps. Seven layouts were tried (`runs/route_second.rst`,
+  `runs/route_third.rst`).
 * Each of the 16 scan chains through the tile row holds 5,940 flops (12 tiles
-  of 495), against the plan's figure of about 5,000. More chains per tile
-  would need new scan ports on the tile and the partition.
-* The top's static drop is 3.04% on VDD and 2.28% on VSS against its share of
-  2.25%, worst at the north-east corner, by the SRAM row. The bump grids were
-  moved so that each rail has a row over the band (7.56% and 5.59% to 5.63% and
-  5.33%), and the SRAM row got M6 and M7 straps of its own (to 3.04% and 2.28%);
-  a denser SRAM grid that left via markers and an M5 strap at the SRAMs' bars
-  were tried too (`runs/route_second.rst`). A bump row nearer the north-east
-  corner, or wider M8 and M9 straps there, is the next step.
-* `make signoff` has not run to its end as one command. Started from a clean
-  checkout of commit `683a3ea`, it reproduced the layout of both levels exactly
-  (the same slack at both corners), passed 22 of the tile's sign-off checks
-  with 21 figures equal to the recorded ones, and was stopped in the tile's
-  power check to free the machine for the SRAM row grid. Its
-  steps were run one at a time on the layout above: `make layout`, the whole
-  sign-off of the tile and then of the top, `make checks` on the final layouts
-  and `make check-flat`.
+  of 495), against the plan's figure of about 5,000. Two trials split the chains
+  at the middle of the row, with new ports on the north edge and then at the
+  foot of the middle channel. Both met the length (2,970 flops) and missed setup
+  at the top (-35.4 and -14.0 ps), so neither is in the design. More chains
+  per tile, which needs new scan ports on both levels, is the next attempt.
+* Sign-off passed at both levels in the same checkout, but not in one
+  unbroken `make signoff`. The run from the clean checkout of commit `498c357`
+  failed the top's port register skew (54.2 ps against 50 ps), and the top of
+  commit `d169a06` was rebuilt and signed off after it. The tile's inputs did
+  not change between the two. Neither run had the specification's lock folder
+  beside its checkout, so their lock check read not applicable, and
+  `signoff run --only lock` in the project's checkout passed at both levels.
+* The top's sign-off margins are thin: +5.5 ps of setup at SS and +4.5 ps of
+  hold.
 * The tile (37,078 cells) and the partition (462,712 cells) are a third above
   the requirements' estimates. Twelve tiles stay nearer 350,000 cells than
   sixteen (611,755). The sign-off configurations carry the specification's
