@@ -59,7 +59,8 @@ checkout on the unchanged tile and signed off, followed by `make checks` and
   evens out the 12 tile clock pins by the flavours of the buffers that serve one
   pin alone (24.3 to 14.9 ps here). On the former power grid that gave
   94.8 ps, but the denser grid that the static drop needed lengthened the top's
-  tree by 50 to 60 ps. Seven layouts were tried (`runs/route_second.rst`,
+  tree by 50 to 60 ps. Eight approaches were tried, from LVT and SLVT clock
+  buffers to padding the tile pins after the tree (`runs/route_second.rst`,
   `runs/route_third.rst`).
 * Each of the 16 scan chains through the tile row holds 5,940 flops (12 tiles
   of 495), against the plan's figure of about 5,000. Two trials split the chains
