@@ -5,9 +5,10 @@ source flow/open_design.tcl
 source flow/report_tools.tcl
 
 # Balance the tiles' clock pins on the extracted parasitics at SS by the threshold-voltage flavours of the
-# buffers that serve one tile pin alone
+# buffers that serve tile pins alone
 # Every register of a tile follows its pin, so the spread of the pins adds straight to the skew across the
-# tiles. A swap of flavour keeps the cell's footprint and pins, so no wire moves.
+# tiles. A swap of flavour keeps the cell's footprint and pins, so no wire moves. A buffer whose loads are
+# all tile pins or such buffers moves no top register, and the tree often shares one between two tiles.
 if {[info exists tile_master]} {
   extract_parasitics -ext_model_file $kit_extraction_rules
   write_spef $stage_dir/balance.spef
@@ -15,99 +16,147 @@ if {[info exists tile_master]} {
     read_spef -corner $corner $stage_dir/balance.spef
   }
   report_tile_clocks
-
-  # Find each pin's own buffers: the chain up from the pin while a buffer drives nothing else
   set tile_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $tile_master"] \
     -filter "direction == input && is_clock"]
-  set chains {}
-  foreach pin $tile_clock_pins {
-    set chain {}
-    set net [get_nets -of_objects $pin]
-    while {[llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
-      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
-      set inst [$block findInst [get_full_name $driver]]
-      if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} [[$inst getMaster] getName] -> family]} { break }
-      lappend chain $inst $family
-      set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+
+  # Find the buffers that serve tile pins alone, from the pins up, with the pins below each
+  proc flavour_family {cell} {
+    if {![regexp {^(BUF.*_ASAP7_75t_)(SL|L|R)$} [get_property $cell ref_name] -> family]} { return "" }
+    return $family
+  }
+  set pins_below {}
+  set frontier [lmap pin $tile_clock_pins {get_nets -of_objects $pin}]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {![llength $driver]} { continue }
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {[dict exists $pins_below $name] || [flavour_family $cell] eq ""} { continue }
+      set below {}
+      set served 1
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set load_cell [get_cells -of_objects $load]
+        if {[get_property $load_cell ref_name] eq $tile_master} {
+          lappend below [get_full_name $load]
+        } elseif {[dict exists $pins_below [get_full_name $load_cell]]} {
+          lappend below {*}[dict get $pins_below [get_full_name $load_cell]]
+        } else {
+          set served 0
+          break
+        }
+      }
+      if {!$served} { continue }
+      dict set pins_below $name [lsort $below]
+      lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
     }
-    if {![llength $chain]} { error "no buffer serves [get_full_name $pin] alone" }
-    lappend chains $pin $chain
+    set frontier $next
   }
 
-  # Measure the arrival that every mix of flavours on each chain gives, then pick the mix of each pin
-  # nearest a common target, with the target that leaves the least spread; repeat, since each swap moves
-  # the load on the buffers above and so the other pins a little, and keep the best pass
-  proc flavour_mixes {count} {
-    if {$count == 0} { return {{}} }
-    set mixes {}
-    foreach mix [flavour_mixes [expr {$count - 1}]] {
-      foreach flavour {SL L R} { lappend mixes [concat $mix $flavour] }
+  # Group the buffers under their topmost one, and each group's buffers into runs that serve the same pins
+  set groups {}
+  dict for {name below} $pins_below {
+    set root $name
+    while 1 {
+      set input_net [get_nets -of_objects [get_pins -of_objects [get_cells $root] -filter "direction == input"]]
+      set driver [get_pins -quiet -of_objects $input_net -filter "direction == output"]
+      if {![llength $driver] || ![dict exists $pins_below [get_full_name [get_cells -of_objects $driver]]]} { break }
+      set root [get_full_name [get_cells -of_objects $driver]]
     }
-    return $mixes
+    dict set groups $root [dict get $pins_below $root]
   }
-  set best_spread 1e9
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set reach {}
-    foreach {pin chain} $chains {
-      set kept [lmap {inst family} $chain {$inst getMaster}]
-      set options {}
-      foreach mix [flavour_mixes [expr {[llength $chain] / 2}]] {
-        foreach {inst family} $chain flavour $mix {
-          $inst swapMaster [[ord::get_db] findMaster $family$flavour]
-        }
-        lappend options [clock_arrival $pin SS] $mix
-      }
-      foreach {inst family} $chain master $kept {
-        $inst swapMaster $master
-      }
-      lappend reach $options
-    }
-    set plan_spread 1e9
-    foreach options $reach {
-      foreach {target mix} $options {
-        set picks {}
-        set chosen {}
-        foreach pin_options $reach {
-          set pick_arrival 0
-          set pick_mix {}
-          set pick_distance 1e9
-          foreach {arrival option} $pin_options {
-            if {abs($arrival - $target) < $pick_distance} {
-              set pick_distance [expr {abs($arrival - $target)}]
-              set pick_arrival $arrival
-              set pick_mix $option
-            }
-          }
-          lappend picks $pick_arrival
-          lappend chosen $pick_mix
-        }
-        set spread [expr {[tcl::mathfunc::max {*}$picks] - [tcl::mathfunc::min {*}$picks]}]
-        if {$spread < $plan_spread} {
-          set plan_spread $spread
-          set plan $chosen
-        }
+
+  # List the flavour options of a run of buffers: the first ones RVT, the next LVT and the rest SLVT
+  proc run_options {count} {
+    set options {}
+    for {set slow 0} {$slow <= $count} {incr slow} {
+      for {set middle 0} {$slow + $middle <= $count} {incr middle} {
+        lappend options [concat [lrepeat $slow R] [lrepeat $middle L] [lrepeat [expr {$count - $slow - $middle}] SL]]
       }
     }
-    foreach {pin chain} $chains mix $plan {
-      foreach {inst family} $chain flavour $mix {
+    return $options
+  }
+
+  # Measure each group's pins under every option: the product of its runs' options
+  set group_options {}
+  set group_buffers {}
+  dict for {root pins} $groups {
+    set runs {}
+    dict for {name below} $pins_below {
+      if {[lsearch -exact [dict get $groups $root] [lindex $below 0]] >= 0} {
+        dict lappend runs $below $name
+      }
+    }
+    set buffers {}
+    set option_lists {{}}
+    dict for {below names} $runs {
+      lappend buffers {*}$names
+      set extended {}
+      foreach partial $option_lists {
+        foreach option [run_options [llength $names]] { lappend extended [concat $partial $option] }
+      }
+      set option_lists $extended
+    }
+    set insts [lmap name $buffers {$block findInst $name}]
+    set kept [lmap inst $insts {$inst getMaster}]
+    set families [lmap name $buffers {flavour_family [get_cells $name]}]
+    set measured {}
+    foreach option $option_lists {
+      foreach inst $insts family $families flavour $option {
         $inst swapMaster [[ord::get_db] findMaster $family$flavour]
       }
+      lappend measured $option [lmap pin $pins {clock_arrival [get_pins $pin] SS}]
     }
-    set arrivals [lmap pin $tile_clock_pins {clock_arrival $pin SS}]
-    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-    puts [format "Tile clock balance, pass %d: spread %.1f ps at SS" $pass $spread]
-    if {$spread < $best_spread} {
-      set best_spread $spread
-      set best_masters [concat {*}[lmap {pin chain} $chains {lmap {inst family} $chain {$inst getMaster}}]]
+    foreach inst $insts master $kept { $inst swapMaster $master }
+    puts [format "Tile clock group %s: pins %s, %d buffers, %d options" $root \
+      [join [lmap pin $pins {regsub {/clk$} $pin ""}] " "] [llength $buffers] [llength $option_lists]]
+    dict set group_options $root $measured
+    dict set group_buffers $root [list $insts $families]
+  }
+
+  # Pick each group's option nearest a common target, with the target that leaves the least spread, and
+  # among equal spreads the earliest, which adds the least insertion delay
+  set targets [lsort -real -unique [concat {*}[lmap {root measured} $group_options {
+    concat {*}[lmap {option arrivals} $measured {set arrivals}]}]]]
+  set plan_spread 1e9
+  foreach target $targets {
+    set picks {}
+    set chosen {}
+    dict for {root measured} $group_options {
+      set best_distance 1e9
+      foreach {option arrivals} $measured {
+        set distance [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $target)}}]]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_option $option
+          set best_arrivals $arrivals
+        }
+      }
+      lappend picks {*}$best_arrivals
+      dict set chosen $root $best_option
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$picks] - [tcl::mathfunc::min {*}$picks]}]
+    if {$spread < $plan_spread - 0.2} {
+      set plan_spread $spread
+      set plan $chosen
     }
   }
-  set insts [concat {*}[lmap {pin chain} $chains {lmap {inst family} $chain {set inst}}]]
-  foreach inst $insts master $best_masters {
-    $inst swapMaster $master
+  dict for {root option} $plan {
+    lassign [dict get $group_buffers $root] insts families
+    foreach inst $insts family $families flavour $option {
+      $inst swapMaster [[ord::get_db] findMaster $family$flavour]
+    }
   }
-  foreach {pin chain} $chains {
-    puts [format "Tile clock pin %s: %s, %.1f ps at SS" [get_full_name $pin] \
-      [join [lmap {inst family} $chain {[$inst getMaster] getName}] " after "] [clock_arrival $pin SS]]
+  set arrivals [lmap pin $tile_clock_pins {clock_arrival $pin SS}]
+  puts [format "Tile clock balance: spread %.1f ps at SS, %.1f ps planned" \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $plan_spread]
+  foreach pin $tile_clock_pins {
+    puts [format "Tile clock pin %s: %.1f ps at SS" [get_full_name $pin] [clock_arrival $pin SS]]
+  }
+  dict for {root option} $plan {
+    lassign [dict get $group_buffers $root] insts
+    puts "Tile clock group $root: [join [lmap inst $insts {[$inst getMaster] getName}] {, }]"
   }
   report_tile_clocks
 }
