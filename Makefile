@@ -59,7 +59,7 @@ ci-early:
 # Hold the placed levels to the floorplan and scan targets
 ci-checks:
 	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin
-	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-gate-disabled
+	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-chain-long check-scan-gate-disabled
 
 # Sign-off
 # Build every level to GDS, run the command on the tile and then on the top, whose levels check reads the

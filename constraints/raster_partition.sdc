@@ -111,7 +111,7 @@ if {$mode eq "flow"} {
 }
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 23} {incr chain} {
     lappend core_scan_inputs {*}[get_ports scan_in\[$chain\]]
     lappend core_scan_outputs {*}[get_ports scan_out\[$chain\]]
 }
@@ -119,7 +119,7 @@ set_input_delay {*}$core -max [expr {0.25 * $core_period}] $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
 set_output_delay {*}$core -max [expr {0.25 * $core_period}] $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
-set_input_delay {*}$register -max [expr {0.25 * $register_period}] [get_ports {scan_in[19]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$register -max [expr {0.25 * $register_period}] [get_ports {scan_out[19]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$register -max [expr {0.25 * $register_period}] [get_ports {scan_in[23]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$register -max [expr {0.25 * $register_period}] [get_ports {scan_out[23]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[23]}]

@@ -75,10 +75,11 @@ clock. No output depends combinationally on an input.
      - in
      - 
      - scan shift enable, 0 in functional mode
-   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
      - in, out
      - 
-     - scan chains, see the plan
+     - scan chains, see the plan: 0 to 19 through the tile row, 20 to 22 on
+       ``clk``, 23 on ``reg_clk``
 
 Scan outputs are driven low in the RTL and connected when the chains are
 stitched. ``scan_en`` must be 0 in functional operation.

@@ -178,11 +178,13 @@ Test
 
 Every register is a scan flop. ASAP7's scan flops have no asynchronous reset
 and an inverting output, so resets stay synchronous and a chain flush allows
-for the inversion. Each tile has 16 chains that enter on its west edge and
+for the inversion. Each tile has 20 chains that enter on its west edge and
 leave on its east edge at the same offsets, with a lockup latch on each chain
-output. At the top the tile chains are joined through the row into 16 chains,
-and the top's own registers form chains of their own, three on ``clk`` and one
-on ``reg_clk``. In the ``shift`` mode both clocks run at 100 MHz and
+output. At the top the tile chains are joined through the row into 20 chains
+of 12 tile segments, about 4,750 flops each, and the top's own registers form
+chains of their own, three on ``clk`` and one on ``reg_clk``. The plan's first
+count of 16 chains a tile rested on the estimated tile size, and gave 5,940
+flops a chain at the tile's real size. In the ``shift`` mode both clocks run at 100 MHz and
 ``scan_en`` is 1.
 
 

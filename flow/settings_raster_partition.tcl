@@ -53,8 +53,8 @@ set source_step 4.0
 
 # Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]; chains
 # 0 to 15 run through the tile row, and the last tile's outputs reach the ports
-set scan_chains {clk {16 18} reg_clk {19 19}}
-set tile_scan_chains {0 15}
+set scan_chains {clk {20 22} reg_clk {23 23}}
+set tile_scan_chains {0 19}
 set lockup_latch DLLx1_ASAP7_75t_R
 
 # Placement

@@ -26,7 +26,7 @@ set place_density 0.66
 set max_wire_length 150
 
 # Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]
-set scan_chains {clk {0 15}}
+set scan_chains {clk {0 19}}
 set lockup_latch DLLx1_ASAP7_75t_R
 
 # Clock tree: BUFx12-class cells, skew bounded so that port registers stay near the mean arrival and

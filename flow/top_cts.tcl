@@ -43,7 +43,7 @@ unset_clock_latency $gated_port_clock_pins
 
 # Match reg_clk to clk at the registers: delay the register clock's root, one clock buffer at a time,
 # until its mean arrival at SS is within the tolerance of the core clock's
-# The register clock's tree also reaches its chain's lockup latch beside scan_out[19] at the east edge,
+# The register clock's tree also reaches its chain's lockup latch beside scan_out[23] at the east edge,
 # which keeps it near the core clock's latency, but how near depends on the placement.
 set ::clock_tree_built 1
 read_constraints

@@ -8,7 +8,7 @@ CHECK_TILE_LEF = $(if $(TILE_VIEWS),$(TILE_VIEWS),$(TILE_ABSTRACT))/raster_tile.
 
 # Run every check, and every case on which a check must fail
 checks: check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-reset-layout check-cells
-checks-must-fail: check-scan-chain-cut check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing \
+checks-must-fail: check-scan-chain-cut check-scan-chain-long check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing \
   check-cells-slvt-heavy check-cells-hold-heavy
 
 # Kit cell models for every threshold voltage
@@ -48,6 +48,17 @@ check-scan-chain-cut: $(SCAN_CHAINS_TILE)
 	  PLATFORM_DIR=$(ASAP7_DIR) $(CHECK_RUN) scripts/scan_chains.tcl > build/raster_tile/checks/chain_cut.log 2>&1
 	@grep -h "BROKEN\|on no chain\|FAILED" build/raster_tile/checks/chain_cut.log | cut -c 1-160
 	@grep -q "BROKEN" build/raster_tile/checks/chain_cut.log
+	@echo "$@: the chain trace failed, as it must"
+
+# Show that the trace fails on a partition whose tile chains are as long as those of 16 chains a tile
+check-scan-chain-long: $(SCAN_CHAINS_TOP)
+	@mkdir -p build/raster_partition/checks/chain_long
+	@tclsh tests/cases/scan_chains_long.tcl $(dir $(SCAN_CHAINS_TILE))chains.txt build/raster_partition/checks/chain_long/tile_chains.txt
+	@! DESIGN=raster_partition NETLIST=build/raster_partition/$(CHECK_STAGE)/raster_partition.v OUT_DIR=build/raster_partition/checks/chain_long \
+	  TILE_LEF=$(CHECK_TILE_LEF) TILE_CHAINS=build/raster_partition/checks/chain_long/tile_chains.txt PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) scripts/scan_chains.tcl > build/raster_partition/checks/chain_long/chains.log 2>&1
+	@grep -h "TOO LONG\|FAILED" build/raster_partition/checks/chain_long/chains.log | head -3
+	@grep -q "TOO LONG" build/raster_partition/checks/chain_long/chains.log
 	@echo "$@: the chain trace failed, as it must"
 
 # Count threshold voltages at both levels and in the whole partition, and hold buffers in the tile

@@ -37,7 +37,7 @@ module reset_x_tb;
   logic [11:0]  cfg_araddr = 'x;
   logic         cfg_rready = 1;
   logic         scan_en = 0;
-  logic [19:0]  scan_in = '0;
+  logic [23:0]  scan_in = '0;
 
   wire          prim_ready;
   wire          l2_awvalid;
@@ -60,7 +60,7 @@ module reset_x_tb;
   wire [31:0]   cfg_rdata;
   wire [1:0]    cfg_rresp;
   wire          cfg_irq;
-  wire [19:0]   scan_out;
+  wire [23:0]   scan_out;
 
   raster_partition dut (.*);
 

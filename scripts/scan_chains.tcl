@@ -2,6 +2,7 @@
 
 set design $::env(DESIGN)
 set out_dir $::env(OUT_DIR)
+set chain_limit 5000
 source flow/settings_asap7.tcl
 source flow/settings_$design.tcl
 file mkdir $out_dir
@@ -166,6 +167,10 @@ foreach in_port $chain_ports {
   if {$problem eq ""} {
     puts [format "chain %2d: %5d flops, %5d inversions, %2d latches, %2d tiles, clock %s" $chain $flops $inversions $latches $tiles $clock]
     lappend report "chain $chain clock $clock flops $flops inversions $inversions latches $latches"
+    if {$flops > $chain_limit} {
+      puts "chain $chain: TOO LONG, $flops flops against at most $chain_limit"
+      incr failures
+    }
   } else {
     puts "chain $chain: BROKEN, $problem"
     incr failures

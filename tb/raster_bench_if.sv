@@ -56,6 +56,6 @@ interface raster_bench_if;
 
   // Scan
   logic         scan_en;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
 endinterface

@@ -36,9 +36,9 @@ module raster_tile (
   input  logic         scan_en,
   // The chains are stitched in the layout, so nothing reads scan_in here.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0]  scan_in,
+  input  logic [19:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0]  scan_out
+  output logic [19:0]  scan_out
 );
 
   logic       reset_n;
@@ -377,6 +377,6 @@ module raster_tile (
     end
   end
 
-  assign scan_out = 16'd0;
+  assign scan_out = 20'd0;
 
 endmodule

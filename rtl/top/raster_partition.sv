@@ -53,8 +53,8 @@ module raster_partition #(
   output logic         cfg_irq,
   // scan
   input  logic         scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [23:0]  scan_in,
+  output logic [23:0]  scan_out
 );
 
   localparam int NUM_GROUPS = NUM_TILES / 4;
@@ -71,7 +71,7 @@ module raster_partition #(
   logic [255:0]              chain_data [NUM_TILES+1];
   logic [NUM_TILES:0]        chain_last;
   logic [NUM_TILES:0]        chain_abort;
-  logic [15:0]               tile_scan [NUM_TILES+1];
+  logic [19:0]               tile_scan [NUM_TILES+1];
 
   // tile status
   logic [NUM_TILES-1:0]      tile_idle;
@@ -183,7 +183,7 @@ module raster_partition #(
   );
 
   assign chain_ready[NUM_TILES] = 1'b1;
-  assign tile_scan[0] = scan_in[15:0];
+  assign tile_scan[0] = scan_in[19:0];
 
   // Tiles and their buffers
   for (genvar t = 0; t < NUM_TILES; t++) begin : gen_tile
@@ -455,6 +455,6 @@ module raster_partition #(
   );
 
   // Scan chains are stitched in the layout
-  assign scan_out = 20'd0;
+  assign scan_out = 24'd0;
 
 endmodule
