@@ -246,3 +246,43 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``route_third.rst``
+   * - flat-6
+     - partition
+     - flat timing, route-5's top after the ECO over shared tile clock buffers
+     - +30.7
+     - 0
+     - +5.0 (FF)
+     - 
+     - 
+     - 
+     - ``route_fourth.rst``
+   * - route-6
+     - tile
+     - GDS, whole sign-off (release run, 20 scan chains)
+     - +29.4
+     - 0
+     - +11.0 (FF)
+     - none
+     - 0
+     - 6,950
+     - ``route_fourth.rst``
+   * - route-6
+     - top
+     - GDS, whole sign-off (release run, 24 scan chains)
+     - +24.4
+     - 0
+     - +6.8 (FF)
+     - none
+     - 0
+     - 6,472
+     - ``route_fourth.rst``
+   * - flat-7
+     - partition
+     - flat timing, both levels' final layouts
+     - +12.1
+     - 0
+     - +6.9 (FF)
+     - 
+     - 
+     - 
+     - ``route_fourth.rst``
