@@ -64,7 +64,7 @@ First review
      - With one feed point a bump, 50 um apart on thin M9, the top alone dropped 2.5 to 2.9% at 1.5 W/mm2, above its share, and more than 3% with the tile's own drop.
      - high
      - Feed points where each 16 um pad meets the M9 straps beneath it, and the limit shared as 0.75% in the tile and 2.25% at the top.
-     - sign-off ``ir`` at both levels: 0.12% in the tile, 1.90% per rail at the top (``runs/route_third.rst``)
+     - sign-off ``ir`` at both levels: 0.12% and 0.17% in the tile, 1.87% and 1.69% at the top (``runs/route_fourth.rst``)
 
 Two budgets were found tight but not shown to fail, and are watched from the
 first placement: hold buffers at about 6 to 7.5% of tile cell area against 8%,
@@ -87,7 +87,7 @@ Second review
      - The ``clk`` and ``reg_clk`` ports are reached through separate chip branches about 500 um apart. With 300 ps of unshared delay on each and 5% variation their edges can differ by 30 ps, so a crossing closed at zero hold slack fails in silicon while every sign-off run is clean.
      - high
      - The integration notes bound the arrival difference at the two ports to 20 ps, and the constraints add 20 ps to the setup and hold uncertainty between the two clocks in both directions.
-     - sign-off ``slack`` at both corners, passed at both levels (``runs/route_third.rst``)
+     - sign-off ``slack`` at both corners, passed at both levels (``runs/route_fourth.rst``)
    * - 11
      - A sender reset alone after the first beat of a triangle leaves the primitive input inside an unfinished triangle. A bin command then never finds a triangle boundary, and the next triangle is assembled from parts of two.
      - high

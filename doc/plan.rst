@@ -159,7 +159,8 @@ tree to the 12 tile clock pins, the 48 SRAMs and the top's registers. Every
 register of a tile follows its tile's clock pin, so the spread of the pins adds
 directly to the skew across the tiles. The timing ECO therefore evens out the
 pins on the routed top by the threshold-voltage flavour of the buffers that
-serve one pin alone, which changes no footprint or wire.
+serve tile pins alone, which changes no footprint or wire and moves no top
+register.
 
 Core events never cross as single-cycle pulses, because the register clock sees
 only every second core edge. Counters and status live in the core domain and
@@ -208,17 +209,18 @@ Floorplan
    * - west end
      - the primitive input and the register block, with the ``prim_`` and ``cfg_`` pins
 
-The sizes follow from synthesis. The tile synthesizes to 37,078 cells with
-7,915 flops, or 6,112 um2 with every flop at the size of its scan twin. At 58%
-utilization its core is 80.8 x 130.4 um, close to the plan's first estimate of
+The sizes follow from synthesis. The tile synthesizes to 37,254 cells with
+7,915 flops, or 6,127 um2 with every flop at the size of its scan twin. At 58%
+utilization its core is 80.8 x 130.7 um, close to the plan's first estimate of
 73 x 118 um. Twelve such tiles with 8.64 um channels, a west strip for the
 primitive input and the register block, and a north strip of 28 um SRAMs with
 a band of at least 21.6 um for the bin engine's stages below them give a
 partition of 1099.4 x 182.5 um, or 6.02:1. A band of 15.4 um, which the top's
 cell area alone would call for, crowded the routes between the tiles and the
-SRAMs so much that the repair on them missed setup by about 1 ns. The partition holds 462,743 cells after synthesis (12 x 37,078 +
-17,807), a third above the estimate of 350,000. Sixteen tiles would give
-611,755, so ``NUM_TILES`` stays at 12.
+SRAMs so much that the repair on them missed setup by about 1 ns. The
+partition holds 464,782 cells after synthesis (12 x 37,254 + 17,734), a third
+above the estimate of 350,000. Sixteen tiles gave 611,755 with the tile of 16
+scan chains, so ``NUM_TILES`` stays at 12.
 
 The tile's chain pins (``chain_`` and ``scan_``) sit on its west and east edges
 at identical offsets on one layer, so that each channel carries straight wires
