@@ -325,4 +325,7 @@ The RTL is frozen at commit ``31b23c0``, the last one that changed ``rtl/``.
 From then on an RTL change needs a reason from a sign-off report, a review or
 a failing test, given in its commit and in the run records, and the coverage
 check runs at every landing. At the freeze the testbench reaches 99.8% of the
-partition's lines and branches and all of the tile's.
+partition's lines and branches and all of the tile's. One change came after
+it, at commit ``c18f541``: 20 scan chains a tile in place of 16, with the scan
+ports of both levels, since the scan trace found 5,940 flops in each chain
+through the tile row.

@@ -129,3 +129,24 @@ The top's setup margin grew from +5.5 to +24.4 ps, with the shorter top tree,
 and its hold margin from +4.5 to +6.8 ps. The skew across the tiles passes by
 1.6 ps, so any change to either level's clock tree needs ``make check-flat``
 before it lands.
+
+Areas and outline
+-----------------
+
+The tile of 20 chains synthesizes to 6,126.5 um2 at scan size, 14 um2 more
+than before, which adds one row to its core at 58% utilization. This is the
+outline for the locked limits, in place of the one in ``route_second.rst``:
+
+===========================  ======================  ==========================
+figure                       tile                    partition
+===========================  ======================  ==========================
+cell area, scan size         6,126.5 um2 (synthesis)
+core at 58%                  80.784 x 130.680 um
+die                          81.648 x 131.760 um     1099.440 x 182.520 um
+placed cell area             6,390 um2 (60.5%)       4,928 um2 of top cells
+routed cell area             6,950 um2 (65.8%)       6,472 um2 of top cells
+===========================  ======================  ==========================
+
+The partition's die is unchanged. It holds the 12 tiles at a pitch of
+90.288 um (channels of 8.64 um), the 48 SRAMs along the north edge and a band
+of 21.60 um between them.
