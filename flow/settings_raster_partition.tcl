@@ -61,9 +61,11 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set place_density 0.6
 set max_wire_length 150
 
-# Clock trees: BUFx12-class cells, and the SRAMs clocked ahead of the registers
+# Clock trees: BUFx12-class cells, clock gates sized to ICGx3 SLVT, and the SRAMs clocked ahead of the
+# registers
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 set sram_clock_lead 80
 # Ask 30 ps for the port registers behind clock gates: with 20 ps the L2 write-data registers came 54 ps
 # after the mean once routed, and with 40 ps the gates themselves came so early that l2_rvalid missed

@@ -29,10 +29,11 @@ set max_wire_length 150
 set scan_chains {clk {0 19}}
 set lockup_latch DLLx1_ASAP7_75t_R
 
-# Clock tree: BUFx12-class cells, skew bounded so that port registers stay near the mean arrival and
-# the spread over all tiles' registers stays small
+# Clock tree: BUFx12-class cells and ICGx3 SLVT clock gates, skew bounded so that port registers stay near
+# the mean arrival and the spread over all tiles' registers stays small
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 10
+set clock_gate_cell ICGx3_ASAP7_75t_SL
 
 # Repair after the tree and after global routing; the hold margin covers the few ps that flat
 # timing at the top reads worse than the tile alone

@@ -2,6 +2,12 @@
 
 source flow/open_design.tcl
 source flow/report_tools.tcl
+source flow/clock_tools.tcl
+
+# Size the clock gates up ahead of the tree
+# With the synthesized ICGx1 RVT, the tree put a buffer behind most of the tile's 358 gates, and the
+# registers' mean latency at SS was 44 ps longer than with ICGx3 SLVT once routed.
+size_clock_gates $clock_gate_cell
 
 # Build one tree from the clk pin on the north edge
 # The clock wires are priced on M5, whose resistance is well below the platform's average.

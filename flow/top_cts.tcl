@@ -2,6 +2,10 @@
 
 source flow/open_design.tcl
 source flow/report_tools.tcl
+source flow/clock_tools.tcl
+
+# Size the clock gates up ahead of the trees, as in the tile
+size_clock_gates $clock_gate_cell
 
 # Ask for the SRAMs' clock pins ahead of the registers, which the tree builds as skew on purpose
 # Their inputs need 50 ps of hold at every corner, and an early SRAM clock meets that with few hold
