@@ -92,3 +92,8 @@ set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Timing ECO on the routed database: margins on the extracted parasitics
 set eco_setup_margin 5
 set eco_hold_margin 5
+
+# Tile clock balance in the ECO: a pin whose slowest flavours still come more than the tolerance ahead of
+# the latest pin at its fastest gets a buffer of its own ahead of it
+set tile_clock_delay_buffer BUFx2_ASAP7_75t_R
+set tile_clock_tolerance 2.0
