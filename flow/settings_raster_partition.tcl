@@ -90,7 +90,9 @@ set groute_stop_slack -200
 set routing_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 
 # Timing ECO on the routed database: margins on the extracted parasitics
-set eco_setup_margin 5
+# Aim the top's repair at 20 ps of setup: at 5 ps it stopped at +6 ps, and sign-off read +3.6 ps on the prim_last
+# input path behind seven hold buffers that the routed tree no longer needed
+set eco_setup_margin 20
 set eco_hold_margin 5
 
 # Tile clock balance in the ECO: a pin whose slowest flavours still come more than the tolerance ahead of
