@@ -65,7 +65,8 @@ check-flat:
 
 # Show that the check fails on a top whose clock net into one tile copy is far slower
 # Its resistance is multiplied by 500, which delays that copy's clock by about 150 ps, so the skew across the
-# tiles exceeds its limit and the paths from the west neighbour miss hold.
+# tiles exceeds its limit and the paths from a neighbour into that copy miss hold: the beat from the west or the
+# ready from the east, whichever misses by more.
 FLAT_CASE_DIR = $(FLAT_DIR)/case
 FLAT_LATE_TILE = 6
 check-flat-late-tile:
@@ -77,5 +78,6 @@ check-flat-late-tile:
 	@! $(call flat_session,SS,func,$(FLAT_CASE_DIR)/SS_func.log,$(FLAT_CASE_DIR)/raster_partition.spef)
 	@grep -E "^FLAT .*(tile_skew|boundary_hold)" $(FLAT_CASE_DIR)/SS_func.log
 	@grep -q "^FLAT SS func *tile_skew .* MISS" $(FLAT_CASE_DIR)/SS_func.log
-	@grep -q "^FLAT SS func *boundary_hold .* MISS *tiles $$(( $(FLAT_LATE_TILE) - 1 ))->$(FLAT_LATE_TILE)," $(FLAT_CASE_DIR)/SS_func.log
+	@grep -qE "^FLAT SS func *boundary_hold .* MISS *tiles ($$(( $(FLAT_LATE_TILE) - 1 ))|$$(( $(FLAT_LATE_TILE) + 1 )))->$(FLAT_LATE_TILE)," \
+	  $(FLAT_CASE_DIR)/SS_func.log
 	@echo "$@: the flat timing check failed, as it must"
