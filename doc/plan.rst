@@ -160,7 +160,13 @@ register of a tile follows its tile's clock pin, so the spread of the pins adds
 directly to the skew across the tiles. The timing ECO therefore evens out the
 pins on the routed top by the threshold-voltage flavour of the buffers that
 serve tile pins alone, which changes no footprint or wire and moves no top
-register.
+register. A pin that no flavour brings within 2 ps of the others gets a
+buffer of its own ahead of it.
+
+Synthesis maps every clock gate to ICGx1 RVT, which is too weak to drive its
+registers without a buffer behind it. The clock tree stage of each level
+therefore sizes every gate to ICGx3 SLVT before it builds the tree, which
+shortens the tile's tree by about 45 ps and halves its clock buffers.
 
 Core events never cross as single-cycle pulses, because the register clock sees
 only every second core edge. Counters and status live in the core domain and
@@ -218,7 +224,7 @@ a band of at least 21.6 um for the bin engine's stages below them give a
 partition of 1099.4 x 182.5 um, or 6.02:1. A band of 15.4 um, which the top's
 cell area alone would call for, crowded the routes between the tiles and the
 SRAMs so much that the repair on them missed setup by about 1 ns. The
-partition holds 464,782 cells after synthesis (12 x 37,254 + 17,734), a third
+partition holds 464,742 cells after synthesis (12 x 37,254 + 17,694), a third
 above the estimate of 350,000. Sixteen tiles gave 611,755 with the tile of 16
 scan chains, so ``NUM_TILES`` stays at 12.
 

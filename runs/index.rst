@@ -286,3 +286,43 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``route_fourth.rst``
+   * - flat-8
+     - partition
+     - flat timing, route-6's top after the ECO with a delay buffer ahead of an early tile pin
+     - +12.1
+     - 0
+     - +6.9 (FF)
+     - 
+     - 
+     - 
+     - ``route_fifth.rst``
+   * - route-7
+     - tile
+     - GDS, whole sign-off (release run, ICGx3 SLVT clock gates)
+     - +32.3
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 6,768
+     - ``route_fifth.rst``
+   * - route-7
+     - top
+     - GDS, whole sign-off (release run, gates sized, 20 ps repair aim)
+     - +17.1
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,699
+     - ``route_fifth.rst``
+   * - flat-9
+     - partition
+     - flat timing, both levels' final layouts
+     - +23.2
+     - 0
+     - +11.4 (FF)
+     - 
+     - 
+     - 
+     - ``route_fifth.rst``

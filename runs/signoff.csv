@@ -8,18 +8,18 @@ raster_partition,bench_mesh_fragments_per_cycle,9.34
 raster_partition,bench_one_tile_triangles_per_cycle,0.333
 raster_partition,bench_resolve_cycles,384
 raster_partition,bench_triangles_per_cycle,0.333
-raster_partition,cell_area_um2,6471.74
+raster_partition,cell_area_um2,6698.88
 raster_partition,core_area_um2,200670
 raster_partition,die_area_um2,200670
 raster_partition,excepted_endpoints,0
 raster_partition,exceptions,2
-raster_partition,hold_slack_ns,0.006813
+raster_partition,hold_slack_ns,0.011279
 raster_partition,period_ns,1
-raster_partition,power_mw,473.597
-raster_partition,setup_slack_ns,0.02443
-raster_partition,synth_cells,17734
+raster_partition,power_mw,455.937
+raster_partition,setup_slack_ns,0.017104
+raster_partition,synth_cells,17694
 raster_partition,timed_endpoints,46570
-raster_partition,wire_length_um,1.11209e+06
+raster_partition,wire_length_um,1.08825e+06
 raster_tile,bench_busy_tile_triangles_per_cycle,0.334
 raster_tile,bench_cycles,2911
 raster_tile,bench_diagonal_fragments_per_cycle,41.87
@@ -29,15 +29,15 @@ raster_tile,bench_mesh_fragments_per_cycle,9.34
 raster_tile,bench_one_tile_triangles_per_cycle,0.333
 raster_tile,bench_resolve_cycles,384
 raster_tile,bench_triangles_per_cycle,0.333
-raster_tile,cell_area_um2,6949.5
+raster_tile,cell_area_um2,6767.64
 raster_tile,core_area_um2,10556.9
 raster_tile,die_area_um2,10757.9
 raster_tile,excepted_endpoints,0
 raster_tile,exceptions,2
-raster_tile,hold_slack_ns,0.010957
+raster_tile,hold_slack_ns,0.011572
 raster_tile,period_ns,1
-raster_tile,power_mw,11.7078
-raster_tile,setup_slack_ns,0.029353
+raster_tile,power_mw,10.2607
+raster_tile,setup_slack_ns,0.032322
 raster_tile,synth_cells,37254
 raster_tile,timed_endpoints,33594
-raster_tile,wire_length_um,212053
+raster_tile,wire_length_um,210198
