@@ -76,3 +76,8 @@ min = 46.0
 [[goal]]
 figure = "bench_resolve_cycles"
 max = 384
+
+# Outline at RTL freeze: twelve tiles at 58% utilization in one row, channels of at most 10 um, SRAMs along the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 200670

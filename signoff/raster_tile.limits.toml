@@ -23,3 +23,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the core that 58% utilization gives the scan-size cell area, with its ring
+[[goal]]
+figure = "die_area_um2"
+max = 10758
