@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat.mk
+include scripts/views.mk
+include scripts/power.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
