@@ -8,7 +8,6 @@ TOP_NETLIST ?= build/raster_partition/synth/raster_partition.v
 TILE_SDC ?= constraints/raster_tile.sdc
 TILE_VIEWS_SDC ?= constraints/raster_tile_views.sdc
 TOP_SDC ?= constraints/raster_partition.sdc
-PICTURE_RUN ?= QT_QPA_PLATFORM=offscreen openroad -no_init -gui
 CHECK_RUN ?= openroad -no_init -exit
 PYTHON_EXE ?= python3
 SIGNOFF ?= signoff
@@ -243,13 +242,13 @@ PICTURE_STAGE ?= final
 pictures:
 	$(MAKE) $(FINAL_VIEWS) build/raster_tile/layout.png build/raster_partition/layout.png
 
-build/raster_tile/layout.png: build/raster_tile/$(PICTURE_STAGE)/raster_tile.odb scripts/draw_layout.tcl
+build/raster_tile/layout.png: build/raster_tile/$(PICTURE_STAGE)/raster_tile.odb scripts/draw_layout.py
 	DESIGN=raster_tile DEF=build/raster_tile/$(PICTURE_STAGE)/raster_tile.def PLATFORM_DIR=$(ASAP7_DIR) \
-	  IMAGE=$@ IMAGE_WIDTH=300 $(PICTURE_RUN) scripts/draw_layout.tcl > $(@D)/layout_png.log 2>&1
+	  IMAGE=$@ IMAGE_WIDTH=892 $(PYTHON_EXE) scripts/draw_layout.py > $(@D)/layout_png.log 2>&1
 
-build/raster_partition/layout.png: build/raster_partition/$(PICTURE_STAGE)/raster_partition.odb scripts/draw_layout.tcl
+build/raster_partition/layout.png: build/raster_partition/$(PICTURE_STAGE)/raster_partition.odb scripts/draw_layout.py
 	DESIGN=raster_partition DEF=build/raster_partition/$(PICTURE_STAGE)/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
-	  TILE_LEF=$(TILE_VIEWS)/raster_tile.lef IMAGE=$@ IMAGE_WIDTH=1600 $(PICTURE_RUN) scripts/draw_layout.tcl > $(@D)/layout_png.log 2>&1
+	  TILE_LEF=$(TILE_VIEWS)/raster_tile.lef IMAGE=$@ IMAGE_WIDTH=1600 $(PYTHON_EXE) scripts/draw_layout.py > $(@D)/layout_png.log 2>&1
 
 # Show that the check fails on a tile whose chain pins are not level
 .PHONY: check-floorplan-moved-pin

@@ -10,7 +10,7 @@ slave at half the core clock. The specification is in `doc/` (the plan in
 
 ![Routed partition: 12 tiles along the south edge, SRAM groups along the north edge, the top's wires in the band between](doc/images/raster_partition_routed.png)
 
-The picture is drawn by `scripts/draw_layout.tcl` (`make pictures`) from the
+The picture is drawn by `scripts/draw_layout.py` (`make pictures`) from the
 routed top of commit `53a5034`.
 
 Both levels are signed off. One `make signoff` from a clean checkout of
