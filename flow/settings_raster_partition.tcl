@@ -66,7 +66,17 @@ set max_wire_length 150
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
 set clock_gate_cell ICGx3_ASAP7_75t_SL
-set sram_clock_lead 80
+# Give each clock gate of the core clock one copy for every tile's width of its registers, the reach of one
+# buffer level below a gate
+set clock_gate_span 90.0
+# Register clock's lockup latch at the east edge: its chain, and its own arm of BUFx24 SLVT every 150 um on
+# double-width wires
+set register_lockup_chain 23
+set clock_arm_buffer BUFx24_ASAP7_75t_SL
+set clock_arm_spacing 150.0
+# Clock the SRAMs 60 ps ahead of the registers: with 80 ps the read data into the bin engine's return stage
+# took 743 hold buffers, against 107 at the SRAM inputs, and with 40 ps the top's hold buffers grew again
+set sram_clock_lead 60
 # Ask 30 ps for the port registers behind clock gates: with 20 ps the L2 write-data registers came 54 ps
 # after the mean once routed, and with 40 ps the gates themselves came so early that l2_rvalid missed
 # setup into the bus data gate by 36 ps
@@ -83,6 +93,10 @@ set clock_cluster_diameter 20
 # Repair after the trees and after global routing
 set setup_margin 10
 set hold_margin 10
+# Leave hold to the clock tree stage and the routed repair. The global routes' estimate read the core clock's
+# tree 70 ps later than extraction did and the register clock's 35 ps later, and the 3,100 hold buffers added
+# on it stayed, on crossing paths with over 100 ps of hold slack once routed.
+set groute_hold_repair 0
 
 # Global routing: capacity kept back on each layer for the detailed router, and the setup slack
 # below which the run stops before detailed routing

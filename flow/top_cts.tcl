@@ -4,12 +4,13 @@ source flow/open_design.tcl
 source flow/report_tools.tcl
 source flow/clock_tools.tcl
 
-# Size the clock gates up ahead of the trees, as in the tile
+# Split the clock gates whose registers spread along the band, then size every gate up, as in the tile
+split_clock_gates clk $clock_gate_span
 size_clock_gates $clock_gate_cell
 
 # Ask for the SRAMs' clock pins ahead of the registers, which the tree builds as skew on purpose
-# Their inputs need 50 ps of hold at every corner, and an early SRAM clock meets that with few hold
-# buffers while the write path and the read data still have time to spare in the cycle.
+# Their inputs need 50 ps of hold at every corner, which an early SRAM clock meets with few hold buffers,
+# while the read data then leaves early and needs hold buffers of its own: the lead balances the two.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] \
   -filter "direction == input && is_clock"]
 puts "SRAM clock pins [llength $sram_clock_pins], $sram_clock_lead ps ahead of the registers"
@@ -37,6 +38,13 @@ foreach register [lsort -unique $port_registers] {
 puts "Gated port register clock pins [llength $gated_port_clock_pins], $gated_port_clock_lead ps ahead of the registers"
 set_clock_latency -$gated_port_clock_lead $gated_port_clock_pins
 
+# Take the register clock's lockup latch off its clock until the trees are built
+# The register clock's chain ends on a latch beside scan_out[23] at the east edge, 650 um beyond its other
+# registers, and the builder balanced all of them against that one sink.
+set register_lockup [[ord::get_db_block] findInst scan_lockup_$register_lockup_chain]
+set register_lockup_clock [$register_lockup findITerm CLK]
+$register_lockup_clock disconnect
+
 # Build both trees: clk from the middle of the north edge to the registers, the SRAMs and the tiles'
 # clock pins, balanced against the tiles' insertion delay from their views, and reg_clk from the west
 # edge, which the builder balances against clk
@@ -45,23 +53,35 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $kit_clock_buffers -
 unset_clock_latency $sram_clock_pins
 unset_clock_latency $gated_port_clock_pins
 
+# Find the register clock tree's root, ahead of which its delay goes
+set register_tree_root [get_pins -of_objects [get_nets -of_objects [get_ports reg_clk]] -filter "direction == input"]
+
 # Match reg_clk to clk at the registers: delay the register clock's root, one clock buffer at a time,
 # until its mean arrival at SS is within the tolerance of the core clock's
-# The register clock's tree also reaches its chain's lockup latch beside scan_out[23] at the east edge,
-# which keeps it near the core clock's latency, but how near depends on the placement.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set added 0
 set lag [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival reg_clk SS]}]
 while {$lag > $register_clock_tolerance && $added < 30} {
-  insert_buffer -net reg_clk -buffer_cell $clock_root_buffer -buffer_name reg_clk_delay -net_name reg_clk_delay
+  insert_buffer -load_pins $register_tree_root -buffer_cell $clock_root_buffer -buffer_name reg_clk_delay \
+    -net_name reg_clk_delay
   incr added
   estimate_parasitics -placement
   set lag [expr {[mean_clock_arrival clk SS] - [mean_clock_arrival reg_clk SS]}]
 }
 detailed_placement
 puts [format "Register clock root delayed by %d buffers, mean arrival %.1f ps before clk at SS" $added $lag]
+
+# Hang the register clock's lockup latch on an arm of its own from the delayed root along the row
+# Routed, the arm's double-width wires take about 200 ps at SS over the row, so it starts behind the root's delay.
+set root_input [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $register_tree_root]]] findITerm A]
+create_ndr -name clock_arm -width "[string map {- :} $clock_layers] *2" -spacing "[string map {- :} $clock_layers] *2"
+build_clock_arm [$root_input getNet] $register_lockup_clock $clock_arm_buffer $clock_arm_spacing \
+  [[$register_lockup getBBox] yMin] clock_arm
+estimate_parasitics -placement
+puts [format "Register clock lockup latch at %.1f ps, register mean %.1f ps at SS" \
+  [clock_arrival [get_pins [$register_lockup getName]/CLK] SS] [mean_clock_arrival reg_clk SS]]
 
 # Time with the trees: propagated clocks, and port budgets from the mean arrival at the registers
 read_constraints
