@@ -18,12 +18,13 @@ SIGNOFF_FLAGS ?=
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
 
-.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff power-sources
+.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff release power-sources
 
 help:
 	@echo "make ci          checks that run at every landing (the README's test command)"
 	@echo "make layout      both levels to GDS, the top on the routed tile's views"
 	@echo "make signoff     every level from a clean checkout, then sign-off and the project's own checks"
+	@echo "make release     make signoff with the release bars, the view checks, the power breakdown and the hand-off"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
 	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
@@ -74,6 +75,24 @@ signoff:
 	  $(MAKE) checks CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
+	  exit $$status
+
+# Release
+# Build every level from a clean checkout, sign off the tile and then the top with the release bars, which
+# hold the figures to runs/signoff.csv and allow nothing open, run the project's checks, flat timing and the
+# view checks with the cases on which they must fail, and write the power breakdown, the hand-off and the
+# pictures. A failing step stops none of the others.
+release:
+	$(MAKE) layout
+	@status=0; \
+	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(TILE_CONFIG) || status=1; \
+	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(TOP_CONFIG) || status=1; \
+	  $(MAKE) checks checks-must-fail CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
+	  $(MAKE) check-flat check-flat-late-tile || status=1; \
+	  $(MAKE) check-views check-views-must-fail || status=1; \
+	  $(MAKE) power-breakdown || status=1; \
+	  $(MAKE) handoff pictures || status=1; \
+	  if [ $$status -ne 0 ]; then echo "release: some step failed, see above"; else echo "release: every step passed"; fi; \
 	  exit $$status
 
 # Copy the top's bump feed points from its power grid stage into the sign-off configuration
