@@ -108,19 +108,19 @@ proc build_clock_arm {net sink_iterm cell spacing y rule} {
   set count [expr {max(1, int(ceil(abs($end - $start) / ($spacing * $dbu))))}]
   set name [lindex [split [[$sink_iterm getInst] getName] /] end]
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block $master "${name}_clock_arm_$index"]
+    set buffer [odb::dbInst_create $block $master "${name}_arm_buffer_$index"]
     $buffer setLocation [expr {round($start + ($end - $start) * double($index) / max(1, $count - 1))}] $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block "${name}_clock_arm_$index"]
+    set net [odb::dbNet_create $block "${name}_arm_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     if {$index < $count - 1} { assign_ndr -ndr $rule -net [$net getName] }
   }
   $sink_iterm connect $net
   detailed_placement
-  set_dont_touch [get_cells "${name}_clock_arm_*"]
-  set_dont_touch [get_nets "${name}_clock_arm_*"]
+  set_dont_touch [get_cells "${name}_arm_buffer_*"]
+  set_dont_touch [get_nets "${name}_arm_clock_*"]
   puts [format "Clock arm to %s: %d buffers over %.0f um" [$sink_iterm getName] $count \
     [expr {abs($end - $start) / double($dbu)}]]
 }
