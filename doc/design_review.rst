@@ -108,3 +108,30 @@ Second review
      - high
      - Bases and pitches are multiples of 256 bytes; their low eight register bits read 0 and ignore writes.
      - ``bin`` (low bits read 0); every run (the L2 model checks that each burst address is 256-byte aligned, so no burst crosses 4 KB)
+
+Closure review
+--------------
+
+A reading of the signed-off layouts and their scripts found three weak points
+that no check failed on. Each was worked through with its figures, and the
+plan and the flow now carry the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 15
+     - The top's tree held every register near 480 ps, so the 5% derates took about 48 ps of the 100 ps of skew across the tiles, which passed by 11 ps. The latency came from the bin engine's clock gates, each of which enabled 256 registers across up to 600 um of the band, and from the register clock's lockup latch at the east edge, to which that clock's tree was balanced.
+     - medium
+     - The tree stage splits each core clock gate into one copy for every 90 um of its registers, and feeds the register clock's lockup latch through an arm of its own. A trunk along the band was built and measured, and reached the far tiles no sooner once routed.
+     - ``make check-flat`` (skew across the tiles) and sign-off ``clocks`` at the top, in the release run of ``runs/route_sixth.rst``
+   * - 16
+     - Hold buffers took 10.9% of the top's cell area. The SRAMs' 80 ps clock lead sent their read data early into the return stage (743 buffers, seven times those at the SRAM inputs), and hold repaired on the global routes' estimate, which read the core clock 70 ps late, left buffers on crossings that had over 100 ps of hold slack once routed.
+     - medium
+     - The SRAMs are clocked 60 ps early, the split gates bring each stage's registers within one level of their gate, and the top's global-route stage repairs setup only, leaving hold to the tree stage and the routed repair.
+     - the top's hold-buffer share in the release run of ``runs/route_sixth.rst`` (``make checks``, check-cells)

@@ -163,6 +163,38 @@ serve tile pins alone, which changes no footprint or wire and moves no top
 register. A pin that no flavour brings within 2 ps of the others gets a
 buffer of its own ahead of it.
 
+The tree's latency follows from the row's length. The far tiles' pins lie
+490 um from the clock port and the primitive input's registers 535 um. Routed
+clock wires with their buffers take 37 to 55 ps for each 100 um at SS, so after
+about 75 ps from the port to the root, the tile pins cannot be reached much
+before 280 ps. The tile's own tree adds about 165 ps, so the tile registers see
+about 450 ps, and the top's registers are balanced to them. The 5% derates,
+early and late, then take about 45 ps of the 100 ps of skew across the tiles,
+and the spread of the tile pins (about 6 ps) and of the registers inside a tile
+(about 15 ps) take most of the rest. A trunk of large buffers along the band,
+with one tap over each tile, reached the far tiles no sooner once routed
+(``runs/route_sixth.rst``), so the tree is the builder's own, with the three
+provisions below.
+
+* A clock gate drives at most 90 um of registers, the width of one tile, which
+  one buffer level below the gate reaches. The bin engine's 256-bit stages
+  spread their registers along the band to the SRAM groups that they serve, so
+  the tree stage splits each such gate into copies with the same clock and
+  enables, one for each 90 um of its registers. Unsplit, the branch below one
+  gate took 90 to 135 ps, and the builder balanced every other register to it.
+* The SRAMs are clocked 60 ps ahead of the registers. Their inputs need 50 ps
+  of hold at every corner, which an early clock meets with few hold buffers,
+  but the read data then leaves early too and needs hold buffers on its way
+  into the bin engine's return stage. At 80 ps the read data took seven times
+  the buffers of the SRAM inputs, and 60 ps left the fewest on the whole top.
+* The register clock serves the register block at the west end, and its root is
+  delayed until its mean arrival at the registers is within 10 ps of the core
+  clock's. Its scan chain ends on a lockup latch beside ``scan_out[23]`` at the
+  east edge, which the tree builder would reach with the whole tree. The latch
+  is therefore fed through an arm of its own, eight BUFx24 on double-width wires
+  along the row from behind the root's delay, which brings it within 11 to
+  35 ps of the register clock's mean (sign-off allows 100 ps, 5% of its period).
+
 Synthesis maps every clock gate to ICGx1 RVT, which is too weak to drive its
 registers without a buffer behind it. The clock tree stage of each level
 therefore sizes every gate to ICGx3 SLVT before it builds the tree, which
@@ -235,6 +267,15 @@ with no buffer. Its buffer interface (``buf_``), status outputs, clock pin and
 M5 and carry their supply pins on M5 straps. The top routes signals on M1 to M7
 and uses M8 and M9 for power only. The SRAMs block M1 to M4 and bring power on
 M4.
+
+.. figure:: images/raster_tile_routed.png
+   :alt: The routed raster tile and, enlarged, its north-west corner
+
+   The routed tile, 81.6 x 131.8 um, drawn by ``make pictures`` from the layout
+   of the release run that the README names. On the left the whole tile, with
+   its M2 to M5 wires dimmed over the cells, the VDD and VSS straps on M5 and
+   the pins along the north, east and west edges. On the right its north-west
+   corner, 6.2 x 9.9 um, with single cells, wires, straps and pins.
 
 
 Budgets

@@ -6,7 +6,8 @@ Each row is one run of the flow or of sign-off. Timing is setup at SS (0.63 V,
 the clocks are ideal. Hold is not timed before the clock tree. The routed tile
 (route-1) was built from the tile netlist of synth-1, before the third queue slot, and
 the first routed top (route-top-4) on that tile's views. Figures of routed runs are
-sign-off's, from its own extraction. Area is the
+sign-off's, from its own extraction, except the trial rows, which give the flow's
+own figures after its final extraction. Area is the
 standard-cell area without fill, taps or macros. Records of the runs that
 decided something are linked in the last column. ``signoff.csv`` holds the main
 figures of the last whole sign-off run of each level, written by
@@ -326,3 +327,83 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``route_fifth.rst``
+   * - trial-A
+     - top
+     - routed from the tree stage: split clock gates
+     - -10.9
+     - 
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,482
+     - ``route_sixth.rst``
+   * - trial-B
+     - top
+     - routed: A, lockup latch beside its chain's last flop
+     - -140.4
+     - -250.4
+     - +8.5 (FF)
+     - none
+     - 0
+     - 6,585
+     - ``route_sixth.rst``
+   * - trial-C
+     - top
+     - global route: B with a trunk of 12 taps; stopped at the timing ECO
+     - -87.1
+     - -102.0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 6,675
+     - ``route_sixth.rst``
+   * - trial-D
+     - top
+     - routed: A, register clock's latch on its own arm, SRAMs 80 ps early
+     - +20.9
+     - 0
+     - +11.4 (FF)
+     - none
+     - 0
+     - 6,464
+     - ``route_sixth.rst``
+   * - trial-E
+     - top
+     - routed: D with the SRAMs 60 ps early
+     - +25.1
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,351
+     - ``route_sixth.rst``
+   * - trial-F
+     - top
+     - routed: D with the SRAMs 40 ps early
+     - +20.8
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,467
+     - ``route_sixth.rst``
+   * - trial-G
+     - top
+     - routed: E without hold repair on the global routes
+     - +31.2
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 6,183
+     - ``route_sixth.rst``
+   * - trial-H
+     - top
+     - routed: G with the arm behind the register clock's delay
+     - +28.8
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,462
+     - ``route_sixth.rst``
