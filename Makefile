@@ -18,7 +18,7 @@ SIGNOFF_FLAGS ?=
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
 
-.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff release power-sources
+.PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff release power-sources mutant-proofs
 
 help:
 	@echo "make ci          checks that run at every landing (the README's test command)"
@@ -28,6 +28,7 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
 	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
+	@echo "make mutant-proofs  proofs that two surviving mutants cannot be told apart under the reset rule"
 	@echo "make legalize-top, check-floorplan-tile, pictures, synth-tile, equiv-tile: single stages"
 
 # Continuous integration
@@ -76,6 +77,11 @@ signoff:
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
 	  exit $$status
+
+# Proofs that mutants 5 and 11 of the top's draw cannot be told from the design under the specification's reset
+# rule, with the cases that must fail when any reset length is allowed; about 35 minutes, outside CI
+mutant-proofs:
+	tb/formal/mutant_proofs.sh build/mutant_proofs
 
 # Release
 # Build every level from a clean checkout, sign off the tile and then the top with the release bars, which

@@ -135,3 +135,8 @@ plan and the flow now carry the fix.
      - medium
      - The SRAMs are clocked 60 ps early, the split gates bring each stage's registers within one level of their gate, and the top's global-route stage repairs setup only, leaving hold to the tree stage and the routed repair.
      - the top's hold-buffer share in the release run of ``runs/route_sixth.rst`` (``make checks``, check-cells)
+   * - 17
+     - Five mutants survived the sign-off draws, judged unobservable from simulation alone. One of them (91) drops the command request a register cycle early, so ``STATUS.busy`` reads 0 for one register cycle after the write response, which the bench read one cycle too late to see.
+     - low
+     - ``test=bin`` reads ``STATUS`` in the cycle of the ``COMMAND`` write response. Mutants 5 and 11 are proved equivalent under the rule that every reset lasts at least eight cycles, and fail as they must without it. Mutants 93 and 102 reach only write data under a disabled write and reads that nothing uses, and stay listed as survivors.
+     - sign-off ``mutants`` (91 caught), ``make mutant-proofs`` (``runs/mutants.rst``)

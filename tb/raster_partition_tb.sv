@@ -1834,7 +1834,8 @@ module raster_partition_tb;
       // Offer a colour clear again and again while a depth clear or an empty command runs, so that the
       // first one taken falls in the first register cycles after the other ends. An empty command ends a
       // register cycle or two sooner if the register block drops its request before the core answers,
-      // which the specification leaves free, so that fault is accepted as unobservable here.
+      // which the specification leaves free. That fault also lets STATUS.busy fall for one register cycle
+      // after the write response, which the last step of this test reads.
       note("bin: colour clears offered until the running command ends");
       l2.aw_ready_percent = 100;
       l2.w_ready_percent = 100;
@@ -1874,6 +1875,43 @@ module raster_partition_tb;
       cfg.skew_percent = 30;
       run_command(OP_RESOLVE, 1, 1);
       compare_surfaces(1, 1, "bin.back_to_back_commands");
+
+      // Read STATUS with its address taken in the cycle that offers the COMMAND response
+      // The register block holds its request until the core answers, so busy has no gap there.
+      note("bin: STATUS read while the command's write response is offered");
+      cfg.skew_percent = 0;
+      cfg.response_stall_percent = 0;
+      for (int round = 0; round < 2; round++) begin
+        bit response_offered;
+        fork
+          issue_command(round == 0 ? 0 : OP_CLEAR, round == 1, 0);
+          begin
+            do
+              @(posedge vif.reg_clk);
+            while (!(vif.cfg_awvalid && vif.cfg_awready));
+            @(posedge vif.reg_clk);
+            fork
+              reg_read(REG_STATUS, status);
+              begin
+                do
+                  @(posedge vif.reg_clk);
+                while (!(vif.cfg_arvalid && vif.cfg_arready));
+                response_offered = vif.cfg_bvalid;
+              end
+            join
+          end
+        join
+        check(response_offered, "bench.read_taken_with_response",
+              "the STATUS read was not taken in the cycle of the COMMAND response");
+        check(status[0], "status.busy_with_write_response",
+              $sformatf("STATUS %h read in the response cycle of %s command", status,
+                        command_name(round == 0 ? 0 : OP_CLEAR)));
+        wait_not_busy("cmd.completes", status);
+        check(command_state == COMMAND_IDLE, "cmd.busy_until_end", "STATUS.busy fell before the command ended");
+        reg_write(REG_IRQ_STATUS, 32'h7);
+      end
+      cfg.response_stall_percent = 20;
+      cfg.skew_percent = 30;
     endtask
 
     // Commands written while triangles stream, at every beat phase
