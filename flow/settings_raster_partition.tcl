@@ -70,7 +70,8 @@ set clock_gate_cell ICGx3_ASAP7_75t_SL
 # buffer level below a gate
 set clock_gate_span 90.0
 # Register clock's lockup latch at the east edge: its chain, and its own arm of BUFx24 SLVT every 150 um on
-# double-width wires
+# double-width wires. With 150 um and fed behind the root's delay, sign-off read the latch 200 to 250 ps after
+# the register clock's mean, where it allows 100 ps, so the arm starts at the port.
 set register_lockup_chain 23
 set clock_arm_buffer BUFx24_ASAP7_75t_SL
 set clock_arm_spacing 150.0

@@ -56,6 +56,12 @@ unset_clock_latency $gated_port_clock_pins
 # Find the register clock tree's root, ahead of which its delay goes
 set register_tree_root [get_pins -of_objects [get_nets -of_objects [get_ports reg_clk]] -filter "direction == input"]
 
+# Hang the register clock's lockup latch on an arm of its own from the port along the row
+# Routed, the arm takes about as long as the register clock's tree with its delay, so it starts at the port.
+create_ndr -name clock_arm -width "[string map {- :} $clock_layers] *2" -spacing "[string map {- :} $clock_layers] *2"
+build_clock_arm [[[ord::get_db_block] findBTerm reg_clk] getNet] $register_lockup_clock $clock_arm_buffer \
+  $clock_arm_spacing [[$register_lockup getBBox] yMin] clock_arm
+
 # Match reg_clk to clk at the registers: delay the register clock's root, one clock buffer at a time,
 # until its mean arrival at SS is within the tolerance of the core clock's
 set ::clock_tree_built 1
@@ -72,14 +78,6 @@ while {$lag > $register_clock_tolerance && $added < 30} {
 }
 detailed_placement
 puts [format "Register clock root delayed by %d buffers, mean arrival %.1f ps before clk at SS" $added $lag]
-
-# Hang the register clock's lockup latch on an arm of its own from the delayed root along the row
-# Routed, the arm's double-width wires take about 200 ps at SS over the row, so it starts behind the root's delay.
-set root_input [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $register_tree_root]]] findITerm A]
-create_ndr -name clock_arm -width "[string map {- :} $clock_layers] *2" -spacing "[string map {- :} $clock_layers] *2"
-build_clock_arm [$root_input getNet] $register_lockup_clock $clock_arm_buffer $clock_arm_spacing \
-  [[$register_lockup getBBox] yMin] clock_arm
-estimate_parasitics -placement
 puts [format "Register clock lockup latch at %.1f ps, register mean %.1f ps at SS" \
   [clock_arrival [get_pins [$register_lockup getName]/CLK] SS] [mean_clock_arrival reg_clk SS]]
 
