@@ -95,6 +95,7 @@ release:
 	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(TOP_CONFIG) || status=1; \
 	  $(MAKE) checks checks-must-fail CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
+	  $(MAKE) $(FINAL_VIEWS) views-top || status=1; \
 	  $(MAKE) check-views check-views-must-fail || status=1; \
 	  $(MAKE) power-breakdown || status=1; \
 	  $(MAKE) handoff pictures || status=1; \
