@@ -9,7 +9,7 @@ VIEWS_LINES      = ^(VIEWS |FAIL |check views: (.*(PASS|FAIL)|the budgets)|Error
 
 # A view may differ from its routed level by 10 ps at any port, at setup and at hold, and at the first and last
 # clock sink: 1% of the core period, and below the smallest hold slack that sign-off reads at either level
-# (11.3 ps at the top), so that an error of the view cannot hide a hold miss a level up.
+# (11.2 ps at the top), so that an error of the view cannot hide a hold miss a level up.
 VIEWS_TOLERANCE  = 10
 
 VIEWS_TARGETS = check-views check-views-tile check-views-top check-views-must-fail check-views-shifted-arc \
