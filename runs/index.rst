@@ -407,3 +407,53 @@ figures of the last whole sign-off run of each level, written by
      - 0
      - 6,462
      - ``route_sixth.rst``
+   * - trial-I
+     - top
+     - routed: G with the arm built from the port before the root's delay
+     - +31.2
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 6,183
+     - ``route_sixth.rst``
+   * - trial-J
+     - top
+     - routed: I with arm buffers every 100 um; sign-off's clock check failed
+     - +11.2
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,210
+     - ``route_sixth.rst``
+   * - route-8
+     - tile
+     - GDS, whole sign-off with ``--release`` (release 1.0)
+     - +32.3
+     - 0
+     - +11.6 (FF)
+     - none
+     - 0
+     - 6,768
+     - ``release_first.rst``
+   * - route-8
+     - top
+     - GDS, whole sign-off with ``--release`` (release 1.0, trial I)
+     - +43.6
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 6,183
+     - ``release_first.rst``
+   * - flat-10
+     - partition
+     - flat timing, both levels' final layouts (release 1.0)
+     - +26.2
+     - 0
+     - +11.2 (FF)
+     - 
+     - 
+     - 
+     - ``release_first.rst``

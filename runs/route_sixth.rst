@@ -68,9 +68,12 @@ E      D, SRAMs 60 ps early                                439.3 ps   276.0-280.
 F      D, SRAMs 40 ps early                                448.3 ps   292.0-299.2    8.55%         +20.8 ps
 G      E, no hold repair on the global routes              438.2 ps   274.6-280.4    4.58%         +31.2 ps   83.53 ps
 H      G, the arm fed behind the register clock's delay    439.6 ps   283.3-289.3    4.72%         +28.8 ps   84.42 ps
+I      G, the arm built from the port before the delay     438.2 ps   274.6-280.4    4.58%         +31.2 ps   83.53 ps
+J      I, arm buffers every 100 um                         438.2 ps   277.2-282.8    4.54%         +11.2 ps
 =====  ==================================================  =========  =============  ============  =========  ========
 
-(1) at global routing; C stopped at the timing ECO, see below.
+(1) at global routing; C stopped at the timing ECO, see below. Row I is the
+release run of commit ``7ba0352`` (``runs/release_first.rst``).
 
 * **Split gates (A).** The tree stage now splits every core clock gate whose
   registers span more than 90 um, one tile's width, into copies, one for each
@@ -94,17 +97,32 @@ H      G, the arm fed behind the register clock's delay    439.6 ps   283.3-289.
   take 37 to 55 ps for each 100 um, so the trunk reached the far tiles no
   sooner than the builder's own tree does once the gates are split, and it was
   not kept.
-* **Latch on an arm of its own (D to H).** The latch is taken off the register
-  clock while the trees are built and then hung on a chain of eight BUFx24 on
-  double-width wires along the row. Fed from the port (G), it reached the latch
-  186 ps before the register clock's mean, and sign-off's clock check failed::
+* **Latch on an arm of its own (D to I).** The latch is taken off the register
+  clock while the trees are built and then hung on a chain of BUFx24 on
+  double-width wires along the row, one every 150 um. The first readings of
+  sign-off's clock check on trials G and H were wrong, because the arm's nets
+  carried the names of its buffers, and the check followed the wrong objects.
+  G, fed from the port, seemed to fail with the latch 186 ps early, and H, fed
+  from behind the root's delay, seemed to pass. With the nets named apart, H
+  read the latch 200 to 250 ps late, and failed at every corner::
 
-    fail port_skew/func/SS/reg_clk: 0.18562 ns (at most 0.1), scan_lockup_23/CLK at 0.2468, mean 0.4324
+    port_skew/func/SS/reg_clk: latch at 699 ps, register mean 447 ps
+    port_skew/func/TT/reg_clk: latch at 569 ps, register mean 348 ps
+    port_skew/func/FF/reg_clk: latch at 500 ps, register mean 296 ps
 
-  Fed from behind the root's delay (H), the same check passed at every corner::
+  Routed, the arm takes about as long as the register clock's tree with its
+  root delay, so trial I (commit ``c41395c``) starts it at the port, before
+  the delay is added, and passes. Its flow figures equal those of G.
+* **Arm buffers every 100 um (J).** Trial I with a BUFx24 every 100 um instead
+  of every 150 um, to bring the latch sooner, brought it later. Each added
+  buffer cost more than its shorter wire saved, and sign-off's clock check
+  failed at SS and TT::
 
-    port_skew/func/SS/reg_clk pass 0.010601 ns (at most 0.1), scan_lockup_23/CLK at 0.4354, mean 0.446
-    port_skew/func/FF/reg_clk pass 0.035164 ns (at most 0.1), scan_lockup_23/CLK at 0.2602, mean 0.2954
+    fail port_skew/func/SS/reg_clk: 0.10258 ns (at most 0.1), scan_lockup_23/CLK at 0.5386, mean 0.4361
+    fail port_skew/func/TT/reg_clk: 0.10143 ns (at most 0.1), scan_lockup_23/CLK at 0.4386, mean 0.3372
+
+  The flow's setup slack at SS fell to +11.2 ps, so J was dropped. An earlier
+  try of the same spacing was cut off when its machine was shut down.
 
 * **SRAM lead (D, E, F).** See the hold buffers below. 60 ps left the fewest.
 * **No hold repair on the global routes (G).** See below.
@@ -159,3 +177,43 @@ On trial H, the same count::
 The rest are mostly input ports, whose minimum delay of 0 ps counts from the
 mean arrival, into gated port registers, and crossings from the register
 clock with their 28 ps of hold uncertainty.
+
+Result
+------
+
+Row I was kept. The release run of commit ``7ba0352`` rebuilt both levels from
+a clean checkout, and both passed sign-off with ``--release``. Figures of the
+base are those of the release run of commit ``53a5034``.
+
+================================================  ===============  ===============
+figure                                            base             release (I)
+================================================  ===============  ===============
+skew across the tiles, flat, SS                   88.66 ps         83.53 ps
+skew across the tiles, flat, FF                   62.4 ps          57.81 ps
+tile register insertion, flat, SS (mean)          481.5 ps         440.69 ps
+top core clock mean at SS (flow)                  478.4 ps         438.2 ps
+tile clock pins at SS (flow)                      316.4-322.7 ps   274.6-280.4 ps
+hold buffers, share of the top's cell area        10.89%           4.58%
+top cell area                                     6,699 um2        6,183 um2
+top setup slack at SS (sign-off)                  +17.1 ps         +43.6 ps
+top hold slack at FF (sign-off)                   +11.3 ps         +11.2 ps
+partition power at TT (sign-off)                  455.9 mW         456.2 mW
+================================================  ===============  ===============
+
+The skew across the tiles now passes by 16.5 ps, against 11.3 ps before. That
+is better but not a wide margin. The derates still part early and late
+arrivals by about 44 ps on 440 ps of insertion delay, and the row's length
+keeps the tile pins near 280 ps (see the plan's clocking section). The top's
+tree power did not move the partition's figure, which the SRAMs' view sets.
+
+Sign-off's clock check on row I, register clock and its lockup latch::
+
+  port_skew/func/SS/reg_clk pass 0.071956 ns (at most 0.1), scan_lockup_23/CLK at 0.5053, mean 0.4333
+  port_skew/func/TT/reg_clk pass 0.088266 ns (at most 0.1), scan_lockup_23/CLK at 0.4231, mean 0.3348
+  port_skew/func/FF/reg_clk pass 0.093929 ns (at most 0.1), scan_lockup_23/CLK at 0.3776, mean 0.2837
+
+The latch passes, but by only 6.1 ps at FF. Fed from the port, the arm still
+reaches it 72 to 94 ps after the register clock's mean, because the arm's
+wires along the whole row take about as long as the register clock's tree and
+its root delay together. The core clock's port registers pass with 21 to 25 ps
+to spare (``port_skew/func/*/clk``, at most 50 ps).
