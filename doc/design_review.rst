@@ -128,13 +128,13 @@ plan and the flow now carry the fix.
    * - 15
      - The top's tree held every register near 480 ps, so the 5% derates took about 48 ps of the 100 ps of skew across the tiles, which passed by 11 ps. The latency came from the bin engine's clock gates, each of which enabled 256 registers across up to 600 um of the band, and from the register clock's lockup latch at the east edge, to which that clock's tree was balanced.
      - medium
-     - The tree stage splits each core clock gate into one copy for every 90 um of its registers, and feeds the register clock's lockup latch through an arm of its own. A trunk along the band was built and measured, and reached the far tiles no sooner once routed.
-     - ``make check-flat`` (skew across the tiles) and sign-off ``clocks`` at the top, in the release run of ``runs/route_sixth.rst``
+     - The tree stage splits each core clock gate into one copy for every 90 um of its registers, and feeds the register clock's lockup latch through an arm of its own from the clock port. A trunk along the band was built and measured, and reached the far tiles no sooner once routed.
+     - ``make check-flat`` (skew across the tiles, 83.5 ps at SS) and sign-off ``clocks`` at the top, in the release run of ``runs/release_first.rst``
    * - 16
      - Hold buffers took 10.9% of the top's cell area. The SRAMs' 80 ps clock lead sent their read data early into the return stage (743 buffers, seven times those at the SRAM inputs), and hold repaired on the global routes' estimate, which read the core clock 70 ps late, left buffers on crossings that had over 100 ps of hold slack once routed.
      - medium
      - The SRAMs are clocked 60 ps early, the split gates bring each stage's registers within one level of their gate, and the top's global-route stage repairs setup only, leaving hold to the tree stage and the routed repair.
-     - the top's hold-buffer share in the release run of ``runs/route_sixth.rst`` (``make checks``, check-cells)
+     - the top's hold-buffer share, 4.58%, in the release run of ``runs/release_first.rst`` (``make checks``, check-cells)
    * - 17
      - Five mutants survived the sign-off draws, judged unobservable from simulation alone. One of them (91) drops the command request a register cycle early, so ``STATUS.busy`` reads 0 for one register cycle after the write response, which the bench read one cycle too late to see.
      - low

@@ -1,37 +1,320 @@
 Integration notes
 =================
 
-The raster partition is delivered as a hardened block for the chip's
-integration, with a hardened raster tile inside it. This document lists what
-the chip must provide and what you receive.
+The raster partition is delivered as a hardened block of 1099.4 x 182.5 um for
+the chip's integration. It holds twelve copies of a hardened raster tile, 48
+SRAMs of the kit's 64x64 register file and the top's own logic, on one supply
+pair and two clocks.
+
+Figures below come from the release run of commit ``7ba0352``
+(``make release``). The power breakdown and the view check are steps of that
+run. The breakdown writes its tables to ``build/power/power_breakdown.rst``, so
+that they can be copied here after each release run.
+
+
+Hand-off files
+--------------
+
+``make handoff`` copies the views of both levels into ``build/handoff/``, one
+folder for each level. You need the partition's files to place, route and time
+the block in the chip. The tile's files are only needed if you analyse the
+partition flat, with the tile's netlist and parasitics in each of its copies,
+because the partition's views already contain the tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - partition file (``raster_partition/``)
+     - use
+   * - ``raster_partition.gds``
+     - layout for the chip's GDS merge, with the kit's standard cells and the
+       tile's layout merged in. The SRAMs are empty cells (see below).
+   * - ``raster_partition.lef``
+     - abstract for placement and routing at the chip level: outline, pins and
+       routing obstructions, written from the slow corner
+   * - ``raster_partition_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing views at SS, TT and FF for chip timing, with the insertion delays
+       of both clocks (see Clocks)
+   * - ``raster_partition.v``
+     - final netlist, for flat timing, gate-level simulation, equivalence and
+       test pattern generation
+   * - ``raster_partition.spef``
+     - parasitics of the final layout, from one extraction that serves every
+       corner
+   * - ``raster_partition.def``
+     - final placed and routed layout, for flat extraction or IR analysis at the
+       chip level
+   * - ``raster_partition_func.sdc``, ``raster_partition_shift.sdc``
+     - constraints of the functional and the scan shift mode, for timing the
+       routed netlist with its parasitics (see Constraints)
+   * - ``raster_partition.pins``
+     - pin order along the edges, for the chip's floorplan
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - tile file (``raster_tile/``)
+     - use
+   * - ``raster_tile.gds``
+     - the tile's layout, already merged into the partition's GDS
+   * - ``raster_tile.lef``
+     - the tile's abstract, which the top's layout used
+   * - ``raster_tile_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the tile's timing views, which the partition's views were built on
+   * - ``raster_tile.v``, ``raster_tile.spef``, ``raster_tile.def``
+     - netlist, parasitics and layout of the tile, for flat analysis of the
+       partition (read the SPEF once for each copy, ``gen_tile[0].u_tile`` to
+       ``gen_tile[11].u_tile``)
+   * - ``raster_tile_func.sdc``, ``raster_tile_shift.sdc``
+     - the tile's constraints of each mode
+   * - ``raster_tile.pins``
+     - the tile's pin order, whose chain pins sit at identical west and east
+       offsets so that neighbouring copies connect in a straight line
+
+The SRAMs are not in the GDS. The kit's register file has an abstract and a
+typical timing view but no layout, so each of the 48 SRAMs stands in the GDS as
+an empty cell named ``fakeregfile_64x64``. You must replace these cells with
+the layout of the memory that the chip uses, and check that it fits the
+abstract's outline and pins. The GDS therefore cannot pass a full-chip DRC or
+LVS as delivered.
+
+The SRAM's timing view is typical only. Sign-off uses it at every corner under
+a 10% derate, so every path into or out of an SRAM is an estimate at every
+corner, and so are the arcs of the partition's views that pass through one.
+Each view carries a comment at its head that says so. The SRAMs' power is an
+estimate too (see Power).
+
+
+Constraints
+-----------
+
+Each level's constraints are handed off as one file for each mode, written by
+the timer from the routed level, so they need nothing but the netlist. Times
+are in ps and loads in fF, the units of the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - mode
+     - what it times
+   * - ``func``
+     - functional operation: ``clk`` at 1 ns, ``reg_clk`` at 2 ns, ``scan_en``
+       held at 0
+   * - ``shift``
+     - scan shift: both clocks at 10 ns (100 MHz), ``scan_en`` held at 1, so
+       that only the chains are timed
+
+Clocks are propagated. Every port budget is set against a reference pin, a
+register clock pin of the level whose clock arrives at the mean of all its
+registers, so that the budget counts from the mean arrival as the
+specification asks. Each input port is driven by ``BUFx2_ASAP7_75t_R`` and each
+port is loaded with 5 fF.
+
+The project's own SDC files, from which these are written, also hold the layout
+mode, in which ``scan_en`` is free at the functional clocks with five cycles to
+settle, and they take the port budgets from a helper of the sign-off
+environment. The timing views were written in that layout mode, from the same
+constraints without port drivers, so they carry the scan arcs as well.
+
+
+Timing views against the layout
+-------------------------------
+
+``make check-views`` times each level's port paths twice at SS and FF, once
+with the level's Liberty view in a small wrapper and once with its routed
+netlist and SPEF, and compares the worst setup and hold slack of each port
+group and the first and last clock sink. Both sessions count the budgets from
+the clock edge at the port, so the slacks are not sign-off's. Any difference
+above 10 ps fails. In the release run every difference was below 2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 15 45
+
+   * - level
+     - port group
+     - ports
+     - largest difference, view against routed
+   * - partition
+     - ``prim_*``
+     - 260
+     - 0.66 ps (``prim_ready`` setup, SS)
+   * - partition
+     - ``l2_*``
+     - 624
+     - 1.13 ps (``l2_wdata[121]`` setup, SS)
+   * - partition
+     - ``cfg_*``
+     - 103
+     - 1.45 ps (``cfg_rdata[22]`` setup, SS)
+   * - partition
+     - resets
+     - 2
+     - 0.30 ps (``reg_rst_n`` hold, FF)
+   * - partition
+     - scan
+     - 49
+     - 1.30 ps (``scan_out[23]`` setup, FF)
+   * - partition
+     - clock insertion
+     - 2
+     - 0.14 ps at ``clk``, 0.34 ps at ``reg_clk``
+   * - tile
+     - chain
+     - 520
+     - 0.48 ps (``chain_out_data[165]`` hold, SS)
+   * - tile
+     - tile buffer
+     - 560
+     - 0.36 ps (``buf_col_wdata[90]`` hold, SS)
+   * - tile
+     - status and reset
+     - 10
+     - 0.22 ps
+   * - tile
+     - scan
+     - 41
+     - 1.73 ps (``scan_en`` setup, FF)
+   * - tile
+     - clock insertion
+     - 1
+     - 0.19 ps
+
+41 of the partition's ports have no timed path in either session. Of the
+outputs, the low eight bits of ``l2_araddr`` and ``l2_awaddr``, every bit of
+``l2_arlen`` and ``l2_awlen``, and bit 0 of ``cfg_bresp`` and ``cfg_rresp`` are
+constant. Of the inputs, the low two bits of ``cfg_araddr`` and
+``cfg_awaddr``, ``l2_rlast`` and bit 0 of ``l2_bresp`` and ``l2_rresp`` are not
+read.
 
 
 Clocks
 ------
 
-The chip's clock controller delivers ``clk`` (1.0 GHz) and ``reg_clk``
-(500 MHz, divided from ``clk``) with aligned rising edges. The two ports are
-about 500 um apart, on the north edge (``clk``) and the west edge
-(``reg_clk``), so each is reached through its own branch of the chip's tree.
-The partition's crossings between the two domains are register to register
-inside the block and are timed against aligned edges plus an allowance, so
-chip timing cannot see them.
+The chip's clock controller delivers ``clk`` (1.0 GHz) and ``reg_clk`` (500
+MHz, divided from ``clk``) with aligned rising edges. The two ports are about
+500 um apart, on the north edge (``clk``) and the west edge (``reg_clk``), so
+each is reached through its own branch of the chip's tree. The partition's
+crossings between the two domains are register to register inside the block and
+are timed against aligned edges plus an allowance, so chip timing cannot see
+them.
 
 The rising edges of ``clk`` and ``reg_clk`` must arrive at the partition's
 ports within 20 ps of each other, at every corner and including on-chip
-variation on the unshared branches. The partition's constraints add these
-20 ps to the setup and hold uncertainty of every path between the two clocks,
-in both directions.
+variation on the unshared branches. The partition's constraints add these 20 ps
+to the setup and hold uncertainty of every path between the two clocks, in both
+directions.
+
+The timing views in the hand-off of commit ``7ba0352`` state the insertion
+delay from each clock port to the registers as a minimum and a maximum clock
+tree path, rising edge, for a transition at the port from 0 ps to the largest
+that the view accepts. For ``clk`` these include the registers inside the
+tiles. Balance the chip's tree against them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 17 17 17 17
+
+   * - view
+     - corner
+     - ``clk`` min (ps)
+     - ``clk`` max (ps)
+     - ``reg_clk`` min (ps)
+     - ``reg_clk`` max (ps)
+   * - partition
+     - SS
+     - 310.8 to 329.8
+     - 433.6 to 452.4
+     - 362.6 to 380.9
+     - 394.9 to 424.8
+   * - partition
+     - TT
+     - 246.6 to 258.7
+     - 350.7 to 362.6
+     - 287.7 to 299.5
+     - 339.9 to 360.8
+   * - partition
+     - FF
+     - 213.7 to 222.2
+     - 309.0 to 317.3
+     - 249.5 to 257.4
+     - 310.4 to 326.4
+   * - tile
+     - SS
+     - 147.2 to 167.0
+     - 170.8 to 190.6
+     -
+     -
+   * - tile
+     - TT
+     - 114.9 to 128.2
+     - 134.6 to 147.8
+     -
+     -
+   * - tile
+     - FF
+     - 97.0 to 106.6
+     - 115.7 to 125.2
+     -
+     -
+
+The largest transition that the partition's views accept is 312 to 313 ps at
+both clock ports, at every corner, and the tile's is 319 ps at its ``clk``. The
+pin capacitance is 7.8 to 8.3 fF at ``clk`` and 10.7 to 11.7 fF at ``reg_clk``
+(SS to FF). The ``reg_clk`` port also drives the first buffer of the arm that
+clocks the register chain's lockup latch at the east edge. Sign-off timed the block with a ``BUFx2_ASAP7_75t_R``
+driving every input port and 5 fF on every port.
 
 
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are synchronous to their own clocks and active low.
-Either may be asserted alone. The partition registers each at its boundary, so
-it acts one cycle after the port sees it. Hold a reset for at least eight
-cycles of its clock. The reset table of the interface specification says what
-each reset alone does.
+``rst_n`` and ``reg_rst_n`` are synchronous to their own clocks and active low,
+and must arrive within the budgets of their interfaces (450 ps after ``clk``
+for ``rst_n``, 1.0 ns after ``reg_clk`` for ``reg_rst_n``). Either may be
+asserted alone. The interface specification's reset table says what each reset
+alone does.
+
+Each reset is registered at the boundary, and the core reset then passes
+through a pipelined tree before it reaches the tiles and the top's groups. The
+table gives the edge at which each group of registers is reset, counting the
+first edge of the reset's own clock that samples the port low as edge 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - registers
+     - edge
+     - reset through
+   * - ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid``
+     - 1
+     - the port itself
+   * - primitive input
+     - 2
+     - boundary register
+   * - tiles, bin engine, bin buses, buffer select
+     - 5
+     - boundary register, two tree stages and the block's own register
+   * - performance counters of the tiles
+     - 9
+     - boundary register, two tree stages and five counter stages
+   * - ``cfg_awready``, ``cfg_wready``, ``cfg_arready`` (``reg_clk`` edges)
+     - 1
+     - the port itself
+   * - register block (``reg_clk`` edges)
+     - 2
+     - boundary register
+
+Hold each reset low for at least eight cycles of its own clock, that is eight
+``clk`` cycles for ``rst_n`` and eight ``reg_clk`` cycles for ``reg_rst_n``, as
+the interface specification requires. The testbench's shortest resets are
+exactly these lengths, and shorter resets are not verified. After ``rst_n``
+rises, a command written in the first 8 ``reg_clk`` cycles may be refused with
+SLVERR, and from the ninth cycle on a command to an idle partition is accepted.
 
 
 Primitive sender
@@ -39,23 +322,8 @@ Primitive sender
 
 The set-up unit that drives ``prim_*`` must send one transfer with
 ``prim_abort`` high after its own reset, before its next triangle. Without it a
-triangle that the reset cut short joins the next one, and a bin command
-written meanwhile waits for a triangle boundary that never comes.
-
-
-Power
------
-
-The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
-2 um straps at an 8 um pitch for each rail. It expects the package's bumps
-on a 50 um grid for each rail, each a 16 um pad on M9, placed relative to the
-partition's lower-left corner with ``VDD`` bumps at x = 25 + 50i um and
-y = 45 + 50j um and ``VSS`` bumps at x = 50 + 50i um and y = 20 + 50j um.
-These put a row of each rail's bumps over the band between the tiles and the
-SRAMs, which draws the most current. The drop that sign-off reports is
-computed with exactly these feed points (``signoff/raster_partition.power.toml``).
-If the chip's bump grid sits elsewhere, the partition's drop must be
-analysed again.
+triangle that the reset cut short joins the next one, and a bin command written
+meanwhile waits for a triangle boundary that never comes.
 
 
 Memory map
@@ -67,30 +335,183 @@ ignoring the low eight address bits, so every bin row is one burst that never
 crosses a 4 KB boundary.
 
 
-Deliverables
-------------
+Power
+-----
+
+Budget 456.2 mW for the partition at TT and 1.0 GHz, on the workload that
+sign-off simulates (a clear, full-bin and mesh drawing, and a colour and a
+depth resolve, 2,911 cycles). This is sign-off's figure of the release run of
+commit ``7ba0352``. It is an estimate, because 322.2 mW of it rests on the
+SRAMs.
+
+Sign-off adds two figures for each SRAM. It computes the SRAM's power from the
+kit's timing view at the workload's activity (5.51 mW each, 264.6 mW in all),
+and then adds the specification's 1.2 mW for each SRAM (57.6 mW). The view
+gives each of the SRAM's two clock pins 1.345 pJ for every rising and every
+falling transition, whether the SRAM is read, written or idle, and both pins
+are tied to ``clk`` without a gate. Each SRAM therefore takes 5.38 pJ every
+cycle, or 5.51 mW with its leakage, 4.6 times the specification's figure. This
+makes the SRAMs the largest part of the budget. The view is the kit's
+placeholder for a register file (``fakeregfile_64x64``), not a model of the
+chip's memory, so neither figure describes that memory. Without the SRAMs the
+partition takes 134.0 mW (the tiles 123.1 mW and the top's cells 10.9 mW). To
+budget the chip's own memory, add 48 times its power with an ungated 1 GHz
+clock. With each SRAM at the specification's 1.2 mW alone, the partition takes
+191.6 mW.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 70 30
 
-   * - view
-     - notes
-   * - GDS
-     - tile and partition, merged with the kit's cells and the SRAM abstracts
-   * - LEF
-     - tile and partition abstracts
-   * - Liberty
-     - tile and partition timing views at the slow, typical and fast corners, each written in a session of its own from constraints without a driving cell
-   * - netlist
-     - final netlists of both levels
-   * - SPEF
-     - parasitics of both levels, from one extraction that serves every corner
-   * - SDC
-     - the constraints of both levels, by mode
-   * - pin order
-     - the pin orders of both levels; the tile's places its chain pins at identical west and east offsets
+   * - part of sign-off's figure
+     - power (mW)
+   * - top's cells, Liberty at the partition's workload
+     - 10.9
+   * - SRAMs, Liberty view at the partition's workload
+     - 264.6
+   * - tiles, 12 x 10.26 mW from the tile's sign-off
+     - 123.1
+   * - SRAMs, 48 x 1.2 mW, the specification's figure
+     - 57.6
+   * - total
+     - 456.2
 
-The SRAM model is the kit's abstract with a typical-only timing view. Figures
-that depend on it, such as the SRAMs' own power (1.2 mW each, as the
-specification counts it) and the static IR drop, are estimates.
+The tile's own sign-off runs the same partition workload with the tile's
+netlist in every copy, and gives one mean activity for each of its pins. The
+input activity of the twelve copies differs by less than 3%, so the mean stands
+for each copy. The breakdown below reads both levels' final netlists and
+parasitics together, with the tile's activity in every copy and the partition's
+activity for the rest. Every pin of both levels has the workload's activity, so
+no part rests on a default toggle rate. Each tile copy comes to 10.32 mW,
+against 10.26 mW in the tile's sign-off. The top's clock network takes 6.4 mW
+(1.4% of the figure), so it is not a significant part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 12 12 24
+
+   * - group
+     - cells
+     - dynamic (mW)
+     - leakage (mW)
+     - total (mW)
+     - activity
+   * - tiles, clock network
+     - 8460
+     - 46.14
+     - 0.40
+     - 46.54
+     - the tile's sign-off workload
+   * - tiles, registers
+     - 95220
+     - 58.63
+     - 0.10
+     - 58.73
+     - the tile's sign-off workload
+   * - tiles, logic
+     - 422340
+     - 17.55
+     - 1.03
+     - 18.58
+     - the tile's sign-off workload
+   * - SRAMs, Liberty view
+     - 48
+     - 258.42
+     - 6.19
+     - 264.61
+     - the partition's sign-off workload
+   * - top, clock network
+     - 901
+     - 6.37
+     - 0.05
+     - 6.42
+     - the partition's sign-off workload
+   * - top, registers
+     - 4810
+     - 1.58
+     - 0.00
+     - 1.58
+     - the partition's sign-off workload
+   * - top, logic
+     - 47292
+     - 2.87
+     - 0.13
+     - 2.99
+     - the partition's sign-off workload
+   * - all cells
+     - 579071
+     - 391.56
+     - 7.90
+     - 399.46
+     -
+
+The flat total of 399.5 mW leaves out the specification's 1.2 mW for each SRAM,
+which sign-off adds. Logic includes the fill and decap cells, and the tap
+cells, which have no timing view, are left out. Registers include the scan
+lockup latches.
+
+The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
+2 um straps at an 8 um pitch for each rail. It expects the package's bumps on a
+50 um grid for each rail, each a 16 um pad on M9, placed relative to the
+partition's lower-left corner with ``VDD`` bumps at x = 25 + 50i um and
+y = 45 + 50j um and ``VSS`` bumps at x = 50 + 50i um and y = 20 + 50j um. These
+put a row of each rail's bumps over the band between the tiles and the SRAMs,
+which draws the most current. The static drop that sign-off reports (1.87% on ``VDD``
+and 1.68% on ``VSS``, against the specification's 2.25% for the top) is
+computed with exactly these feed points and with the SRAMs' estimated power, so
+it is an estimate as well. If the chip's bump grid sits elsewhere, the
+partition's drop must be analysed again.
+
+
+Scan
+----
+
+The partition has 24 scan chains, which share ``scan_en``. Chains 0 to 19 run
+through the tile row, entering tile 0 on the west edge and passing each tile's
+own chain of the same number to tile 11. Chains 20 to 22 hold the top's
+registers on ``clk``, and chain 23 those on ``reg_clk``. Lengths come from the
+scan chain trace of the release run of commit ``7ba0352``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - chains
+     - flops
+     - tiles passed
+     - clock
+     - ``scan_out`` inverted
+   * - 0, 4, 8, 12, 16
+     - 4,740
+     - 12
+     - ``clk``
+     - no
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15, 17 to 19
+     - 4,752
+     - 12
+     - ``clk``
+     - no
+   * - 20
+     - 1,509
+     - 0
+     - ``clk``
+     - yes
+   * - 21, 22
+     - 1,510
+     - 0
+     - ``clk``
+     - no
+   * - 23
+     - 277
+     - 0
+     - ``reg_clk``
+     - yes
+
+Shift at 100 MHz, with both clocks running at a 10 ns period and aligned rising
+edges, which makes 4,752 shift cycles (47.5 us) for each load. Change
+``scan_en`` only while both clocks run at the shift period, and hold it at 0 in
+functional operation. The shift mode gives ``scan_in`` and ``scan_out`` a
+quarter of the period (2.5 ns) each way. Every chain ends on a lockup latch
+that is transparent while its clock is low, so ``scan_out`` changes after the
+falling edge of the chain's clock rather than the rising one. A chain marked
+inverted delivers the complement of the value shifted in.

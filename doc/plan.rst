@@ -191,9 +191,13 @@ provisions below.
   delayed until its mean arrival at the registers is within 10 ps of the core
   clock's. Its scan chain ends on a lockup latch beside ``scan_out[23]`` at the
   east edge, which the tree builder would reach with the whole tree. The latch
-  is therefore fed through an arm of its own, eight BUFx24 on double-width wires
-  along the row from behind the root's delay, which brings it within 11 to
-  35 ps of the register clock's mean (sign-off allows 100 ps, 5% of its period).
+  is therefore fed through an arm of its own, a BUFx24 every 150 um on
+  double-width wires along the row. Routed, the arm takes about as long as the
+  register clock's tree with its root delay, so it starts at the port, ahead of
+  that delay. Sign-off allows the latch 100 ps from the register clock's mean
+  (5% of its period). From the port it comes 72 to 94 ps after the mean, so the
+  margin is 6 ps at FF. Fed behind the delay, it came 200 to 250 ps late, and
+  with a buffer every 100 um it came later than with one every 150 um.
 
 Synthesis maps every clock gate to ICGx1 RVT, which is too weak to drive its
 registers without a buffer behind it. The clock tree stage of each level
