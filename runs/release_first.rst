@@ -10,7 +10,7 @@ The run rebuilt the tile and then the top to GDS, ran sign-off at both levels
 with ``--release``, the project's own checks with their cases that must fail,
 flat timing, the view check, the power breakdown, the hand-off and the
 pictures. Every step passed, and the run ended with
-``release: every step passed`` after RELEASE_MINUTES minutes on 15 cores.
+``release: every step passed`` after 104 minutes on 15 cores.
 
 =========================================  ======================================================
 step                                       result
