@@ -140,3 +140,63 @@ plan and the flow now carry the fix.
      - low
      - ``test=bin`` reads ``STATUS`` in the cycle of the ``COMMAND`` write response. Mutants 5 and 11 are proved equivalent under the rule that every reset lasts at least eight cycles, and fail as they must without it. Mutants 93 and 102 reach only write data under a disabled write and reads that nothing uses, and stay listed as survivors.
      - sign-off ``mutants`` (91 caught), ``make mutant-proofs`` (``runs/mutants.rst``)
+
+Release 1.1 review
+------------------
+
+The interface specification and the ECO plan of release 1.1 were reviewed
+before the RTL change was written, from the requirements and those two
+documents alone. The review worked the core-to-register-clock crossing edge by
+edge and found the widening register and the cause register correct. It found
+the faults below in the ECO stages and in cases that the specification left
+open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The ECO clocked each new flop from the nearest leaf buffer of its clock. Behind the primitive input's gate, which opens only on a transfer, the widening register misses a drop with no transfer after it. A bit of a gated register bank clocked every cycle loses its value one edge after it is set.
+     - high
+     - Each new flop takes the clock net of its nearest sibling in the database, a register that the new netlist clocks from the same source, so it sits behind the same gate as its bank and never on a tile-pin buffer or the lockup latch's arm.
+     - sign-off ``equiv`` and ``frozen`` of the ECO, ``test=irq_drop`` on the final netlist (``gatesim``)
+   * - 19
+     - Beats 0 and 1 are accepted, then a core reset, then beat 2 with ``prim_last`` is accepted after it. That beat is a one-beat triangle, dropped and counted, and sets the cause, while the specification said that a cut triangle sets nothing.
+     - medium
+     - The specification says that beats after a core reset are framed anew, so the rest of a cut triangle is dropped and sets the cause, and that an abort first avoids it.
+     - ``test=irq_drop``
+   * - 20
+     - A drop at the edge at which ``rst_n`` is first sampled low. ``prim_ready`` is high before that edge, so the transfer takes place, and the specification did not say whether the surviving cause is set.
+     - medium
+     - The specification says that the transfer takes place and that its drop is counted and sets the cause.
+     - ``test=irq_drop``
+   * - 21
+     - A write of 1 to bit 3 and a drop meet. The specification did not say at which edge a write takes effect or which edge's value a read returns, so a same-cycle case could not be told from the ports.
+     - medium
+     - A write takes effect at the edge at which ``cfg_bvalid`` rises, and a read returns the values held just before the edge at which ``cfg_rvalid`` rises.
+     - ``test=irq_drop`` (offset sweep of the write against the drop)
+   * - 22
+     - ``PERF_CLEAR`` against drops at three consecutive core edges. The specification did not give the core edge at which the counters clear, so ``DROP_COUNT`` could read 0, 1 or 2.
+     - medium
+     - The counters clear at the second core edge after the edge at which the ``PERF_CLEAR`` write takes effect, and an event that would count at that edge is lost.
+     - ``test=irq_drop``
+   * - 23
+     - The ECO named only GDS, netlist and parasitics as its outputs, and said nothing of scan. A new flop on a tile-row chain would lengthen a chain of 4,750 flops, and the chip's test patterns would fail on it.
+     - medium
+     - Every hand-off view is written again from the ECO's database. The new flops go on the top's own chains, and the integration notes give the new lengths.
+     - ``make release`` hand-off, ``make checks`` (scan shift through every chain of the ECO's layout)
+   * - 24
+     - The plan did not list what the ECO keeps. A new sink on tile 0's pin buffer would move a tile clock pin that release 1.0 evened out to within 2 ps.
+     - low
+     - The frozen table keeps the outline, pins and their order, the placement of every cell but the removed gates and the fill, and the clock tree with the new flops as its only new sinks. The tile pin spread is checked again.
+     - sign-off ``frozen`` of the ECO, ``make check-flat`` on the ECO's layout
+   * - 25
+     - Buffers from the timing ECO were added after the incremental route, and nothing routed them before fill.
+     - low
+     - The timing ECO places its buffers in free sites and routes their nets before fill.
+     - sign-off ``routing`` and ``lvs`` of the ECO

@@ -480,7 +480,11 @@ Registers
 The slave has a 12-bit byte address and 32-bit data. It accepts one read and
 one write at a time, and the two proceed independently. An address that is not in
 the table answers SLVERR, and its writes change nothing. Writes to read-only
-registers answer OKAY and change nothing.
+registers answer OKAY and change nothing. A write takes effect at the
+register clock edge at which ``cfg_bvalid`` rises. A read returns the values
+held just before the register clock edge at which ``cfg_rvalid`` rises, so it
+returns a write's new value only if its ``cfg_rvalid`` rises after that write's
+``cfg_bvalid``.
 
 .. list-table::
    :header-rows: 1
@@ -537,7 +541,7 @@ registers answer OKAY and change nothing.
    * - ``0x038``
      - ``IRQ_ENABLE``
      - RW
-     - bit 0 ``done``, bit 1 ``error``, bit 2 ``aborted``
+     - bit 0 ``done``, bit 1 ``error``, bit 2 ``aborted``, bit 3 ``dropped`` (from release 1.1)
    * - ``0x03C``
      - ``IRQ_STATUS``
      - W1C
@@ -580,13 +584,63 @@ registers answer OKAY and change nothing.
      - cycles from the first to the last write beat of the latest resolve, inclusive
 
 The register reset sets every register to 0 except ``ID``, ``STATUS.busy``
-and the counters. The counters are 32 bits and wrap.
+and the counters. The counters are 32 bits and wrap. ``PERF_CLEAR`` clears
+them at the second core edge after the register clock edge at which its write
+takes effect. An event that would count at that core edge is lost, and every
+later one is counted.
 They count core cycles, live in the core domain, and reset with the core
 reset. A value read is the counter's value at a core edge that coincides with
 a register clock edge during the read, so a counter read while it is counting
 is accurate to a few cycles.
 
-``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is
+registered, so it changes at the same register clock edge as the bits that
+drive it. Bits 31:4 of ``IRQ_ENABLE`` and ``IRQ_STATUS`` read 0.
+
+Dropped-triangle cause
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cause ``dropped`` (bit 3, from release 1.1) records that the primitive
+input dropped a triangle, by framing or by an abort of a started triangle. It
+is set for every drop that ``DROP_COUNT`` counts. Take a drop whose transfer
+(the beat with ``prim_last``, or the abort) is accepted at core edge ``t``:
+
+* ``DROP_COUNT`` counts at edge ``t + 1``.
+* ``IRQ_STATUS.dropped`` is set at the first ``reg_clk`` rising edge after
+  ``t``, which is edge ``t + 1`` or ``t + 2``, whichever carries a register
+  clock edge. ``cfg_irq`` rises at the same edge if ``IRQ_ENABLE.dropped`` is 1.
+* No drop is lost. A drop in a core cycle that has no register clock edge is
+  held for the next one, and drops at consecutive core edges set the same bit.
+  The cause records that at least one drop happened since it was last cleared,
+  not how many; ``DROP_COUNT`` gives the number.
+* A write of 1 to bit 3 of ``IRQ_STATUS`` clears it. If a drop sets the cause at
+  the register clock edge at which that write takes effect, the cause stays
+  set, as for the other causes.
+* A drop that would count at the core edge at which ``PERF_CLEAR`` clears the
+  counters is lost to ``DROP_COUNT`` but still sets the cause.
+
+The cause is a register on ``reg_clk`` and resets with the register reset only:
+
+* ``reg_rst_n`` alone clears the cause, and ``cfg_irq`` falls. Drops whose
+  transfer is accepted before the register clock edge at which ``reg_rst_n`` is
+  first sampled high are not recorded; later ones are.
+* ``rst_n`` alone keeps the cause. A transfer at the edge at which ``rst_n``
+  is first sampled low still takes place, because ``prim_ready`` was high
+  before it, so a drop that it makes is counted and sets the cause (the count
+  then clears with the other counters). The beats of a triangle cut short by
+  the reset are lost without a count and do not set the cause. Beats sent
+  after the reset are framed anew, so the rest of a cut triangle that ends
+  with ``prim_last`` is dropped and counted, and sets the cause. A sender
+  avoids that by sending an abort first.
+
+Changes in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the cause ``dropped`` as bit 3 of ``IRQ_ENABLE`` and
+``IRQ_STATUS``. In release 1.0 that bit of both registers read 0, and a write of
+1 to it had no effect. No port, no other register and no other behaviour
+changed. The three new registers are scan flops on two of the top's own scan
+chains, whose lengths change, as the integration notes give.
 
 Command handshake
 ~~~~~~~~~~~~~~~~~
@@ -623,6 +677,8 @@ Meeting requests
      - the cause stays set
    * - ``PERF_CLEAR`` in a cycle in which a counter counts
      - the counter is cleared, and that event is lost
+   * - ``PERF_CLEAR`` clearing at the edge at which a drop would count (release 1.1)
+     - ``DROP_COUNT`` loses the drop, and ``IRQ_STATUS.dropped`` is set
    * - reading and writing one word of a tile SRAM in one cycle
      - never happens between drawing and a command; inside drawing, forwarding gives the newer value
 
@@ -637,9 +693,9 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
+     - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``IRQ_STATUS.dropped`` keeps its value. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
    * - ``reg_rst_n`` alone
-     - the registers return to their reset values, ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
+     - the registers return to their reset values (``IRQ_STATUS.dropped`` too, which records no drop before the edge at which ``reg_rst_n`` is first sampled high), ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
    * - both
      - as each alone
 

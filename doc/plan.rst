@@ -369,6 +369,81 @@ The models settled these rules, which the RTL follows:
   never starts while a beat moves between tiles.
 
 
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt cause ``dropped`` (bit 3 of ``IRQ_ENABLE`` and
+``IRQ_STATUS``), as the interface specification states. The change is made
+as an ECO on release 1.0's routed top. The tile and the top's floorplan, pins
+and clock tree are kept, so that the chip keeps its floorplan and takes only
+new views of the top.
+
+The primitive input's drop event is a one-cycle core pulse, and the register
+clock sees only every second core edge. The register block therefore widens it
+with one core register that repeats the event a cycle later, and the cause
+samples the two together at each register clock edge. The widening register
+has no reset, because a reset that cleared it could drop the second half of an
+event that the counter had already counted. It follows the event, which is
+low in a core reset, so it is 0 one cycle into any core reset. The cause
+register on ``reg_clk`` takes the same write-one-to-clear and reset logic as
+the other causes. The path from the core register to the cause is an ordinary
+synchronous path of one core cycle, as for the counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - register
+     - clock
+     - change
+   * - ``u_reg_block.drop_prev``
+     - ``clk``
+     - new, the drop event one core cycle later
+   * - ``u_reg_block.irq_enable[3]``
+     - ``reg_clk``
+     - new
+   * - ``u_reg_block.irq_status[3]``
+     - ``reg_clk``
+     - new
+   * - ``u_reg_block.cfg_irq``
+     - ``reg_clk``
+     - takes the fourth cause
+   * - ``u_reg_block.cfg_rdata[3]``
+     - ``reg_clk``
+     - reads bit 3 of both registers
+
+The ECO starts from the routed and filled top of release 1.0 and runs as
+scripted stages, each with its database:
+
+#. The patched RTL is synthesized with release 1.0's script and settings.
+#. The fan-in cones of the five registers above, back to registers, ports and
+   macro pins, are copied from the new netlist into the database, the five
+   registers take the new cones, and the gates that are left driving nothing
+   are removed. Each new flop takes its clock from the clock net that drives
+   its nearest sibling in the database, a register that the new netlist clocks
+   from the same source (the same clock gate, or the ungated clock). A new flop
+   therefore sits behind the same gate as the rest of its bank, and never on a
+   buffer that serves tile pins or the lockup latch's arm. The three new flops
+   are scan flops, stitched into the top's own chain of their clock next to
+   their nearest register on it, so the chains of the tile row are not touched.
+#. The fill is removed, and the new cells are placed in free sites near their
+   pins, with every other cell fixed.
+#. The nets whose pins changed are routed again incrementally.
+#. A timing ECO on the routed database repairs what the new paths need, with
+   new buffers only, placed in free sites and routed incrementally.
+#. Fill is inserted again, and the GDS, netlist and parasitics are written.
+
+About 150 cells are expected to be added and 80 removed, on about 300 nets, as
+the new cones repeat some decode logic that stays in use elsewhere. No cell of
+release 1.0 moves. The ECO's sign-off configuration holds these figures as
+goals, and timing, power, IR drop and layers to release 1.0's limits. Its
+frozen table keeps the outline, the pins and their order, the placement of
+every cell of release 1.0 but the removed gates and the fill, and the clock
+tree with the three new flops as its only new sinks. The spread of the tile
+clock pins, which the flat timing across the tiles reads, is checked again on
+the ECO's layout. Every hand-off view is written again from the ECO's
+database, and the integration notes give the new chain lengths.
+
 RTL freeze
 ----------
 
