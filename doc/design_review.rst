@@ -200,3 +200,8 @@ open.
      - low
      - The timing ECO places its buffers in free sites and routes their nets before fill.
      - sign-off ``routing`` and ``lvs`` of the ECO
+   * - 26
+     - Found by the bench after the review: the cause set and enabled, then a register reset. The specification did not say at which edge ``cfg_irq`` falls, and the bench expected the first edge at which ``reg_rst_n`` is sampled low, while release 1.0 and 1.1 lower it at the second, because the reset is registered once at the boundary.
+     - low
+     - The specification now gives the second edge, as release 1.0 behaves, and the bench checks it, with a looser check at the first edge.
+     - ``test=framing,irq_drop``

@@ -621,9 +621,10 @@ is set for every drop that ``DROP_COUNT`` counts. Take a drop whose transfer
 
 The cause is a register on ``reg_clk`` and resets with the register reset only:
 
-* ``reg_rst_n`` alone clears the cause, and ``cfg_irq`` falls. Drops whose
-  transfer is accepted before the register clock edge at which ``reg_rst_n`` is
-  first sampled high are not recorded; later ones are.
+* ``reg_rst_n`` alone clears the cause, and ``cfg_irq`` falls, as the Resets
+  section gives. Drops whose transfer is accepted before the register clock
+  edge at which ``reg_rst_n`` is first sampled high are not recorded, and those
+  accepted at that edge or later are.
 * ``rst_n`` alone keeps the cause. A transfer at the edge at which ``rst_n``
   is first sampled low still takes place, because ``prim_ready`` was high
   before it, so a drop that it makes is counted and sets the cause (the count
@@ -695,7 +696,7 @@ Resets
    * - ``rst_n`` alone
      - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``IRQ_STATUS.dropped`` keeps its value. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
    * - ``reg_rst_n`` alone
-     - the registers return to their reset values (``IRQ_STATUS.dropped`` too, which records no drop before the edge at which ``reg_rst_n`` is first sampled high), ``cfg_irq`` falls, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
+     - the registers return to their reset values (``IRQ_STATUS.dropped`` too, which records no drop before the edge at which ``reg_rst_n`` is first sampled high), and ``cfg_irq`` falls, at the second register clock edge at which ``reg_rst_n`` is sampled low, because the reset is registered once at the boundary, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
    * - both
      - as each alone
 
