@@ -6,6 +6,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
+include tools/eco_synth.mk
 include scripts/checks.mk
 include scripts/flat.mk
 include scripts/views.mk

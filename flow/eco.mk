@@ -1,0 +1,90 @@
+# Release 1.1: the dropped-triangle interrupt, as an ECO on release 1.0's routed top
+
+ECO_PATCHES  = eco/release_1_1_rtl.patch eco/release_1_1_bench.patch
+ECO_SOURCE   = build/eco_source
+ECO_DIR      = build/raster_partition_eco
+ECO_START    = build/raster_partition/final/raster_partition.odb
+ECO_NETLIST  = $(ECO_DIR)/synth/raster_partition.v
+ECO_TOP_RTL  = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
+BENCH_FILES  = $(sort $(wildcard tb/*.sv tb/*.txt))
+
+# Copy the RTL, the bench and the design file, and apply the release's patches
+# The copy's design file names the patched sources, so that the ECO's sign-off reads them.
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	$(call record_inputs,$(ECO_PATCHES) $(TOP_RTL) $(BENCH_FILES) design.json,)
+
+$(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
+	@echo "eco-source: $(ECO_PATCHES) on a copy in $(ECO_SOURCE)"
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $@
+	@mkdir -p $(ECO_SOURCE)
+	@cp -r rtl tb design.json $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -d $(ECO_SOURCE) < $$patch || { echo "eco-source: $$patch does not apply"; rm -f $@; exit 1; }; \
+	done
+	@sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $@
+	@echo "eco-source: $$(grep -c '"$(ECO_SOURCE)/' $@) paths in $@"
+
+# Cones that changed, found by comparing release 1.0's synthesized top with the patched one
+ECO_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS_DIR)/raster_tile.lef
+
+$(ECO_DIR)/cones/cones.tcl: flow/eco_cones.py $(ECO_NETLIST) $(TOP_NETLIST)
+	@mkdir -p $(@D)
+	@echo "eco-compare: flow/eco_cones.py, log in $(@D)/compare.log"
+	@$(PYTHON_EXE) flow/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --lef $(filter %.lef,$(ECO_LEFS)) \
+	  --lib $(SLOW_LIBS) --out $@ > $(@D)/compare.log 2>&1 || { tail -n 20 $(@D)/compare.log; rm -f $@; exit 1; }
+	@grep -h "changed\|new register\|points" $(@D)/compare.log
+
+# Settings of every ECO stage: the top on the routed tile's views, timed at SS and FF
+$(ECO_DIR)/%: export DESIGN = raster_partition
+$(ECO_DIR)/%: export NETLIST = $(ECO_NETLIST)
+$(ECO_DIR)/%: export SDC = $(TOP_SDC)
+$(ECO_DIR)/%: export TILE_VIEWS = $(TILE_VIEWS_DIR)
+$(ECO_DIR)/%: export CORNERS = SS FF
+$(ECO_DIR)/%: export ECO_CONES = $(ECO_DIR)/cones/cones.tcl
+$(ECO_DIR)/%: export ECO_DIR := $(ECO_DIR)
+
+eco_inputs = $(FLOW_COMMON) flow/settings_raster_partition.tcl $(TOP_SDC)
+
+# Rule of one ECO stage: $(1) stage, $(2) its script and helpers, $(3) its inputs
+define eco_stage
+.PHONY: eco-$(1)
+eco-$(1):
+	$$(MAKE) $$(FINAL_VIEWS) $(ECO_DIR)/$(1)/raster_partition.odb
+
+$(ECO_DIR)/$(1)/raster_partition.odb: $(2) $(eco_inputs) $(3)
+	@mkdir -p $$(@D)
+	@echo "eco-$(1): $$(firstword $(2)), log in $$(@D)/$(1).log"
+	@start=$$$$(date +%s); \
+	  STAGE_DIR=$$(@D) STAGE_IN=$$(firstword $$(filter %.odb,$(3))) $$(LAYOUT_RUN) $$(firstword $(2)) \
+	  > $$(@D)/$(1).log 2>&1 || { tail -n 30 $$(@D)/$(1).log; rm -f $$@; exit 1; }; \
+	  grep -hE '$$(STAGE_SUMMARY)|^(Register|Point|Cells added|Cone cells|Placed new|Rerouted|Fill)' $$(@D)/$(1).log; \
+	  echo "eco-$(1): done in $$$$(( $$$$(date +%s) - start )) s"
+	@test -f $$@
+endef
+
+# Stages: the cones, placement of the new cells, incremental routing, timing repair, fill and the final views
+$(eval $(call eco_stage,cones,flow/eco_cones.tcl,$(ECO_START) $(ECO_DIR)/cones/cones.tcl))
+$(eval $(call eco_stage,place,flow/eco_place.tcl,$(ECO_DIR)/cones/raster_partition.odb))
+$(eval $(call eco_stage,route,flow/eco_route.tcl,$(ECO_DIR)/place/raster_partition.odb))
+$(eval $(call eco_stage,repair,flow/eco_repair.tcl flow/report_tools.tcl,$(ECO_DIR)/route/raster_partition.odb))
+$(eval $(call eco_stage,fill,flow/fill.tcl,$(ECO_DIR)/repair/raster_partition.odb))
+$(eval $(call eco_stage,final,flow/final.tcl flow/report_tools.tcl,$(ECO_DIR)/fill/raster_partition.odb))
+
+# GDS of the ECO's top, with the tile's GDS as release 1.0 built it
+$(ECO_DIR)/final/raster_partition.gds: $(ECO_DIR)/final/raster_partition.odb flow/merge_gds.py build/raster_tile/final/raster_tile.gds
+	@echo "eco-gds: flow/merge_gds.py, log in $(@D)/gds.log"
+	@$(MERGE_GDS) --def $(@D)/raster_partition.def \
+	  --lef $(KIT_LEFS) $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(TILE_VIEWS_DIR)/raster_tile.lef \
+	  --gds $(KIT_GDS) build/raster_tile/final/raster_tile.gds --allow-empty 'fakeregfile_.*' --out $@ > $(@D)/gds.log 2>&1 \
+	  || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(@D)/gds.log
+
+# The ECO from release 1.0's routed top to its GDS
+# Every target that reads release 1.0's top needs the routed tile's views, or make rebuilds that top on the
+# placed tile's abstract.
+.PHONY: eco
+eco:
+	$(MAKE) $(FINAL_VIEWS) $(ECO_DIR)/final/raster_partition.gds
