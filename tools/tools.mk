@@ -176,7 +176,11 @@ check-tools:
 SIM_CELL_MODELS  = build/checks/asap7_cells.v
 SIM_SRAM_MODEL   = rtl/model/fakeregfile_64x64.sv
 SCAN_CHAINS_TILE = build/raster_tile/checks/chains.svh
-SCAN_CHAINS_TOP  = build/raster_partition/checks/chains.svh
+TOP_LAYOUT_DIR  ?= build/raster_partition/$(CHECK_STAGE)
+TOP_CHECK_DIR   ?= build/raster_partition/checks
+TOP_RTL_CHECKED ?= $(TOP_RTL)
+TOP_NETLIST_CHECKED ?= $(TOP_NETLIST)
+SCAN_CHAINS_TOP ?= $(TOP_CHECK_DIR)/chains.svh
 CHECK_THREADS   ?= 4
 SIM_FOUR_STATE   = $(SIMULATE) sim -nospecify --seed 1
 SIM_COMPILED     = $(SIMULATE) verilate --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style
@@ -202,15 +206,15 @@ check-scan-tile: $(SCAN_CHAINS_TILE) $(SIM_CELL_MODELS)
 # Shift through the partition's chains, with the tile's netlist in each of its copies
 # The partition holds about 500,000 cells, which the four-state simulator took 22 minutes to shift
 # through, so this level runs compiled in two states from a random start, in about 5 minutes.
-TOP_SCAN_SIM = build/raster_partition/checks/scan_sim
+TOP_SCAN_SIM = $(TOP_CHECK_DIR)/scan_sim
 check-scan-top: $(SCAN_CHAINS_TOP) $(SIM_CELL_MODELS)
-	@echo "$@: build/raster_partition/$(CHECK_STAGE)/raster_partition.v with build/raster_tile/$(CHECK_STAGE)/raster_tile.v"
+	@echo "$@: $(TOP_LAYOUT_DIR)/raster_partition.v with build/raster_tile/$(CHECK_STAGE)/raster_tile.v"
 	@echo "$@: compiling, log in $(TOP_SCAN_SIM)/build.log"
 	@rm -rf $(TOP_SCAN_SIM) && mkdir -p $(TOP_SCAN_SIM)
 	@start=$$(date +%s); \
 	  $(SIM_COMPILED) --top-module scan_shift_tb -Mdir $(TOP_SCAN_SIM) -I$(dir $(SCAN_CHAINS_TOP)) \
 	    $(SIM_CELL_MODELS) $(SIM_SRAM_MODEL) build/raster_tile/$(CHECK_STAGE)/raster_tile.v \
-	    build/raster_partition/$(CHECK_STAGE)/raster_partition.v scripts/scan_shift_tb.sv \
+	    $(TOP_LAYOUT_DIR)/raster_partition.v scripts/scan_shift_tb.sv \
 	    > $(TOP_SCAN_SIM)/build.log 2>&1 || { tail -n 20 $(TOP_SCAN_SIM)/build.log; exit 1; }; \
 	  echo "$@: compiled in $$(( $$(date +%s) - start )) s"
 	@start=$$(date +%s); set -o pipefail; \
@@ -238,24 +242,24 @@ check-scan-enable-at-speed: $(SCAN_CHAINS_TILE) $(SIM_CELL_MODELS)
 
 # Release both resets and check the partition's control outputs, on the RTL and on the synthesized netlists
 check-reset-rtl: $(SIM_CELL_MODELS)
-	$(call four_state_run,build/raster_partition/checks/reset_rtl.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
-	  $(TOP_RTL) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv)
+	$(call four_state_run,$(TOP_CHECK_DIR)/reset_rtl.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	  $(TOP_RTL_CHECKED) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv)
 
-check-reset-netlist: $(SIM_CELL_MODELS) $(TILE_NETLIST) $(TOP_NETLIST)
-	$(call four_state_run,build/raster_partition/checks/reset_netlist.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
-	  -v $(SIM_SRAM_MODEL) $(TILE_NETLIST) $(TOP_NETLIST) scripts/reset_x_tb.sv)
+check-reset-netlist: $(SIM_CELL_MODELS) $(TILE_NETLIST) $(TOP_NETLIST_CHECKED)
+	$(call four_state_run,$(TOP_CHECK_DIR)/reset_netlist.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	  -v $(SIM_SRAM_MODEL) $(TILE_NETLIST) $(TOP_NETLIST_CHECKED) scripts/reset_x_tb.sv)
 
 # Repeat it on the layout's netlists, with scan flops and repair buffers; the chain table stands for both layouts
 check-reset-layout: $(SCAN_CHAINS_TOP) $(SIM_CELL_MODELS)
-	$(call four_state_run,build/raster_partition/checks/reset_layout.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
+	$(call four_state_run,$(TOP_CHECK_DIR)/reset_layout.log,--top reset_x_tb -v $(SIM_CELL_MODELS) \
 	  -v $(SIM_SRAM_MODEL) build/raster_tile/$(CHECK_STAGE)/raster_tile.v \
-	  build/raster_partition/$(CHECK_STAGE)/raster_partition.v scripts/reset_x_tb.sv)
+	  $(TOP_LAYOUT_DIR)/raster_partition.v scripts/reset_x_tb.sv)
 
 # Show that the reset check fails when the register reset never comes
 check-reset-missing: $(SIM_CELL_MODELS)
-	@mkdir -p build/raster_partition/checks
-	@! $(SIM_FOUR_STATE) --top reset_x_tb -v $(SIM_CELL_MODELS) $(TOP_RTL) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv \
-	  +no_register_reset > build/raster_partition/checks/reset_missing.log 2>&1
-	@grep -h "ERROR" build/raster_partition/checks/reset_missing.log | head -n 3
-	@grep -q "cfg_awready is x" build/raster_partition/checks/reset_missing.log
+	@mkdir -p $(TOP_CHECK_DIR)
+	@! $(SIM_FOUR_STATE) --top reset_x_tb -v $(SIM_CELL_MODELS) $(TOP_RTL_CHECKED) $(SIM_SRAM_MODEL) scripts/reset_x_tb.sv \
+	  +no_register_reset > $(TOP_CHECK_DIR)/reset_missing.log 2>&1
+	@grep -h "ERROR" $(TOP_CHECK_DIR)/reset_missing.log | head -n 3
+	@grep -q "cfg_awready is x" $(TOP_CHECK_DIR)/reset_missing.log
 	@echo "$@: the reset check failed, as it must"
