@@ -23,7 +23,18 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
 diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 --- a/tb/raster_partition_tb.sv
 +++ b/tb/raster_partition_tb.sv
-@@ -197,6 +197,44 @@
+@@ -132,8 +132,10 @@
+ 
+     raster_model model;
+     string test_name = "workload";
++    string test_list = "workload";
+     int num_tiles = 12;
+     longint watchdog_cycles = 40000;
++    longint watchdog_deadline = 40000;
+ 
+     // Port bookkeeping
+     int           beats_in_triangle = 0;
+@@ -197,6 +199,44 @@
      int          stream_pause_beats = 0;
      int          stream_pause_cycles = 0;
  
@@ -68,7 +79,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
      // Print a progress line
      string last_note = "";
  
-@@ -291,6 +329,123 @@
+@@ -291,6 +331,123 @@
        command_state = COMMAND_IDLE;
      endfunction
  
@@ -192,7 +203,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
      // Account for one core edge
      function void observe_edge();
        bit transfer;
-@@ -299,6 +454,7 @@
+@@ -299,6 +456,7 @@
        bit ar_fire;
        bit b_fire;
        bit r_fire;
@@ -200,7 +211,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        transfer = vif.prim_valid && vif.prim_ready;
        aw_fire = vif.l2_awvalid && vif.l2_awready;
        w_fire = vif.l2_wvalid && vif.l2_wready;
-@@ -306,6 +462,26 @@
+@@ -306,6 +464,26 @@
        b_fire = vif.l2_bvalid && vif.l2_bready;
        r_fire = vif.l2_rvalid && vif.l2_rready;
  
@@ -227,7 +238,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        if (!vif.rst_n) begin
          core_reset_cycles++;
          core_run_cycles = 0;
-@@ -418,6 +594,8 @@
+@@ -418,11 +596,13 @@
      // Print the verdict and end the run
      function void finish_bench();
        $display("checks: %0d rules, %0d evaluations, %0d failed", rule_evaluations.num(), evaluations, failures);
@@ -236,7 +247,31 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        $display("FIGURE cycles %0d", vif.cycle);
        if (failures == 0)
          $display("BENCH PASS");
-@@ -1683,7 +1861,7 @@
+       else
+-        $display("BENCH FAIL %0d checks failed in test %s", failures, test_name);
++        $display("BENCH FAIL %0d checks failed in test %s", failures, test_list);
+       $finish;
+     endfunction
+ 
+@@ -1040,12 +1220,14 @@
+       return vertex_triangle(vx, vy, st, chance(80));
+     endfunction
+ 
+-    // Start of every run
++    // Start of every test
++    // The resets are scheduled rather than forced, so that a restart after a core edge does not race the partition's
++    // flops at that edge. At time 0 both forms give the same waveform.
+     task start_bench();
+       logic [31:0] id;
+       note($sformatf("test %s, period %0.3f ns", test_name, period_ns));
+-      vif.rst_n = 0;
+-      vif.reg_rst_n = 0;
++      vif.rst_n <= 0;
++      vif.reg_rst_n <= 0;
+       wait_cycles(16);
+       @(posedge vif.reg_clk);
+       vif.rst_n <= 1;
+@@ -1683,7 +1865,7 @@
        expect_register(REG_DEPTH_PITCH, 32'hFFFF_FFFF, 32'h00FF_FF00, "reg.pitch_other_bits_read_zero");
        expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
        expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
@@ -245,7 +280,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        for (int i = 0; i < 4; i++) begin
          logic [31:0] pattern;
          pattern = random32();
-@@ -2383,11 +2561,15 @@
+@@ -2383,11 +2565,15 @@
        vif.reg_rst_n <= 0;
        for (int i = 0; i < length; i++) begin
          @(posedge vif.reg_clk);
@@ -262,7 +297,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
          check(!vif.cfg_bvalid && !vif.cfg_rvalid, "reset.register_slave_silent",
                $sformatf("bvalid %b rvalid %b in register reset", vif.cfg_bvalid, vif.cfg_rvalid));
          end
-@@ -2633,6 +2815,573 @@
+@@ -2633,6 +2819,573 @@
        compare_surfaces(1, 1, "framing.image");
      endtask
  
@@ -836,32 +871,193 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
      function new(virtual raster_bench_if bench_vif);
        vif = bench_vif;
        model = new();
-@@ -2666,6 +3415,7 @@
+@@ -2640,21 +3393,88 @@
+       cfg = new(bench_vif);
+     endfunction
+ 
+-    // Choose and run the test
+-    task run();
+-      int seed;
+-      seed = 1;
+-      void'($value$plusargs("test=%s", test_name));
+-      void'($value$plusargs("seed=%d", seed));
+-      void'($value$plusargs("watchdog=%d", watchdog_cycles));
+-      seed_random(longint'(seed) * 1000 + longint'(test_name.len()) * 7 + longint'(test_name.getc(0)));
+-      fork
+-        l2.run();
+-        cfg.monitor();
+-        monitor();
+-      join_none
++    // Seed one test from the run seed and its own name
++    function longint test_seed(int seed, string name);
++      return longint'(seed) * 1000 + longint'(name.len()) * 7 + longint'(name.getc(0));
++    endfunction
++
++    // Split a comma-separated list of test names
++    function void split_names(string list, ref string names [$]);
++      int start;
++      start = 0;
++      for (int i = 0; i <= list.len(); i++)
++        if (i == list.len() || list.getc(i) == ",") begin
++          names.push_back(list.substr(start, i - 1));
++          start = i + 1;
++        end
++    endfunction
++
++    function bit known_test(string name);
++      case (name)
++        "workload", "diagonal", "random", "functions", "hazard", "bin", "streamcmd", "throughput",
++        "core_reset", "reg_reset", "framing", "irq_drop":
++          return 1;
++        default:
++          return 0;
++      endcase
++    endfunction
++
++    // Return the bench's own records of past handshakes, edges and tallies to their values at time 0
++    // Tallies such as consecutive_drop_pairs feed coverage checks, so a test must not inherit them from the one before.
++    function void clear_records();
++      accepted_log.delete();
++      accepted_count = 0;
++      settled_count = 0;
++      first_beat_cycle = -1;
++      last_beat_cycle = -1;
++      commands_started = 0;
++      commands_ended = 0;
++      other_causes_clear = 0;
++      write_address = 0;
++      write_data = 0;
++      read_address = 0;
++      address_taken_edge = -1;
++      data_taken_edge = -1;
++      read_taken_edge = -1;
++      write_effect_edge = -1;
++      read_effect_edge = -1;
++      irq_rise_edge = -1;
++      last_drop_edge = -1;
++      last_transfer_edge = -1;
++      consecutive_drop_pairs = 0;
++      transfers_at_core_reset_edge = 0;
++      drops_at_core_reset_edge = 0;
++      l2.clear_statistics();
++    endfunction
++
++    // Follow the register reset in the register shadows, which all reset to 0
++    function void clear_register_shadows();
++      color_base = 0;
++      color_pitch = 0;
++      depth_base = 0;
++      depth_pitch = 0;
++      clear_color_value = 0;
++      clear_depth_value = 0;
++    endfunction
++
++    // Bring the partition back to the start state between two tests of one run
++    // Assert the resets after a core edge that is not a register edge, so that the first edge that samples them is a
++    // register edge as at time 0. The next test then sees the same reset, clock phase and random numbers as in a run
++    // of its own. The monitors and port models follow the resets, and the model keeps the tile buffer and the L2.
++    task restart_bench(int seed);
++      note($sformatf("restart: both resets before test %s", test_name));
++      @(posedge vif.reg_clk);
++      @(posedge vif.clk);
++      watchdog_deadline = vif.cycle + watchdog_cycles;
++      seed_random(test_seed(seed, test_name));
++      clear_register_shadows();
++      clear_records();
+       start_bench();
+-      case (test_name)
++    endtask
++
++    // Run one test by name
++    task run_test(string name);
++      case (name)
+         "workload":   test_workload();
+         "diagonal":   test_diagonal();
+         "random":     test_random();
+@@ -2666,8 +3486,53 @@
          "core_reset": test_core_reset();
          "reg_reset":  test_reg_reset();
          "framing":    test_framing();
+-        default:      check(0, "bench.known_test", $sformatf("no test named %s", test_name));
 +        "irq_drop":   test_irq_drop();
-         default:      check(0, "bench.known_test", $sformatf("no test named %s", test_name));
++        default:      check(0, "bench.known_test", $sformatf("no test named %s", name));
        endcase
++    endtask
++
++    // Choose and run the tests
++    // A list such as +test=framing,irq_drop runs its tests in order, with both resets before each test after the first.
++    task run();
++      string names [$];
++      int seed;
++      int failures_before;
++      bit all_known;
++      seed = 1;
++      void'($value$plusargs("test=%s", test_list));
++      void'($value$plusargs("seed=%d", seed));
++      void'($value$plusargs("watchdog=%d", watchdog_cycles));
++      split_names(test_list, names);
++      test_name = names[0];
++      watchdog_deadline = watchdog_cycles;
++      seed_random(test_seed(seed, test_name));
++      fork
++        l2.run();
++        cfg.monitor();
++        monitor();
++      join_none
++      start_bench();
++
++      // Refuse the whole list if one name is unknown
++      all_known = 1;
++      foreach (names[i])
++        if (!known_test(names[i])) begin
++          check(0, "bench.known_test", $sformatf("no test named %s", names[i]));
++          all_known = 0;
++        end
++
++      // Run the tests in order
++      if (all_known)
++        foreach (names[i]) begin
++          if (i > 0) begin
++            test_name = names[i];
++            restart_bench(seed);
++          end
++          failures_before = failures;
++          run_test(test_name);
++          if (names.size() > 1)
++            note($sformatf("test %s ended, %0d checks failed", test_name, failures - failures_before));
++        end
        finish_bench();
+     endtask
+ 
+@@ -2690,8 +3555,8 @@
+ 
+   // Stop a run that hangs
+   always @(posedge bus.clk) begin
+-    if (bench != null && bus.cycle == bench.watchdog_cycles) begin
+-      check(0, "bench.watchdog", $sformatf("run still going after %0d cycles", bench.watchdog_cycles));
++    if (bench != null && bus.cycle == bench.watchdog_deadline) begin
++      check(0, "bench.watchdog", $sformatf("run still going after %0d cycles", bench.watchdog_deadline));
+       bench.finish_bench();
+     end
+   end
 diff -ruN a/tb/runs.txt b/tb/runs.txt
 --- a/tb/runs.txt
 +++ b/tb/runs.txt
-@@ -10,3 +10,4 @@
+@@ -9,4 +9,4 @@
+ +test=throughput
  +test=core_reset
  +test=reg_reset
- +test=framing
-++test=irq_drop
+-+test=framing
+++test=framing,irq_drop
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,8 @@
+@@ -74,7 +74,7 @@
        "+test=throughput",
        "+test=core_reset",
        "+test=reg_reset",
 -      "+test=framing"
-+      "+test=framing",
-+      "+test=irq_drop"
++      "+test=framing,irq_drop"
      ]
    },
    "spec": "doc/interface.rst",

@@ -4,6 +4,7 @@ ECO_PATCHES  = eco/release_1_1_rtl.patch eco/release_1_1_bench.patch
 ECO_SOURCE   = build/eco_source
 ECO_DIR      = build/raster_partition_eco
 ECO_START    = build/raster_partition/final/raster_partition.odb
+ECO_BASE     = build/raster_partition/synth/raster_partition.v
 ECO_NETLIST  = $(ECO_DIR)/synth/raster_partition.v
 ECO_TOP_RTL  = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 BENCH_FILES  = $(sort $(wildcard tb/*.sv tb/*.txt))
@@ -30,10 +31,10 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
 # Cones that changed, found by comparing release 1.0's synthesized top with the patched one
 ECO_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS_DIR)/raster_tile.lef
 
-$(ECO_DIR)/cones/cones.tcl: flow/eco_cones.py $(ECO_NETLIST) $(TOP_NETLIST)
+$(ECO_DIR)/cones/cones.tcl: flow/eco_cones.py $(ECO_NETLIST) $(ECO_BASE)
 	@mkdir -p $(@D)
 	@echo "eco-compare: flow/eco_cones.py, log in $(@D)/compare.log"
-	@$(PYTHON_EXE) flow/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --lef $(filter %.lef,$(ECO_LEFS)) \
+	@$(PYTHON_EXE) flow/eco_cones.py --old $(ECO_BASE) --new $(ECO_NETLIST) --lef $(filter %.lef,$(ECO_LEFS)) \
 	  --lib $(SLOW_LIBS) --out $@ > $(@D)/compare.log 2>&1 || { tail -n 20 $(@D)/compare.log; rm -f $@; exit 1; }
 	@grep -h "changed\|new register\|points" $(@D)/compare.log
 
@@ -88,3 +89,79 @@ $(ECO_DIR)/final/raster_partition.gds: $(ECO_DIR)/final/raster_partition.odb flo
 .PHONY: eco
 eco:
 	$(MAKE) $(FINAL_VIEWS) $(ECO_DIR)/final/raster_partition.gds
+
+# Timing views of the ECO's top, each corner in a session of its own
+ECO_VIEWS_DIR = $(ECO_DIR)/views
+
+$(ECO_DIR)/views/%: export SDC = $(TOP_VIEWS_SDC)
+
+.PHONY: views-eco
+views-eco:
+	$(MAKE) $(FINAL_VIEWS) $(ECO_VIEWS_DIR)/raster_partition.lef
+
+$(ECO_VIEWS_DIR)/raster_partition.lef: flow/views.tcl $(eco_inputs) $(TOP_VIEWS_SDC) $(ECO_DIR)/final/raster_partition.odb
+	@mkdir -p $(@D)
+	@for corner in SS TT FF; do \
+	  echo "views-eco: flow/views.tcl at $$corner, log in $(@D)/views_$$corner.log"; \
+	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=$(ECO_DIR)/final/raster_partition.odb $(LAYOUT_RUN) flow/views.tcl \
+	    > $(@D)/views_$$corner.log 2>&1 || { tail -n 30 $(@D)/views_$$corner.log; rm -f $@; exit 1; }; \
+	  grep -hE '$(STAGE_SUMMARY)' $(@D)/views_$$corner.log; \
+	done
+	@test -f $@
+
+# Settings that point the project's checks, flat timing, view checks and power breakdown at the ECO's top
+ECO_CHECKS = TOP_LAYOUT_DIR=$(ECO_DIR)/final TOP_CHECK_DIR=$(ECO_DIR)/checks SCAN_CHAINS_TOP=$(ECO_DIR)/checks/chains.svh \
+  TOP_RTL_CHECKED="$(ECO_TOP_RTL)" TOP_NETLIST_CHECKED=$(ECO_NETLIST)
+ECO_FLAT = FLAT_TOP_DIR=$(ECO_DIR)/final FLAT_DIR=build/flat_eco
+ECO_VIEWS = TOP_FINAL_DIR=$(ECO_DIR)/final TOP_VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_CHECK_DIR=build/views_check_eco
+
+.PHONY: checks-eco check-flat-eco check-views-eco
+checks-eco: eco
+	$(MAKE) $(FINAL_VIEWS) $(ECO_CHECKS) CHECK_STAGE=final checks
+
+check-flat-eco: eco
+	$(MAKE) $(ECO_FLAT) check-flat
+
+check-views-eco: views-eco
+	$(MAKE) $(ECO_VIEWS) check-views-top
+
+# Hand-off of release 1.1: the ECO's top, and the tile as release 1.0 built it
+# Every file carries the release in its name; cells, pins and library names stay those of release 1.0.
+HANDOFF_ECO_DIR = build/handoff/release_1.1
+
+.PHONY: handoff-eco
+handoff-eco: views-eco
+	@rm -rf $(HANDOFF_ECO_DIR) && mkdir -p $(HANDOFF_ECO_DIR)/raster_tile $(HANDOFF_ECO_DIR)/raster_partition
+	@for ext in gds v spef def; do \
+	  cp build/raster_tile/final/raster_tile.$$ext $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1.$$ext; \
+	  cp $(ECO_DIR)/final/raster_partition.$$ext $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1.$$ext; \
+	done
+	@for view in .lef _slow.lib _typical.lib _fast.lib; do \
+	  cp $(TILE_VIEWS_DIR)/raster_tile$$view $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1$$view; \
+	  cp $(ECO_VIEWS_DIR)/raster_partition$$view $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1$$view; \
+	done
+	@cp flow/raster_tile.pins $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1.pins
+	@cp flow/raster_partition.pins $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1.pins
+	@mkdir -p $(HANDOFF_ECO_DIR)/sdc
+	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),func,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_1.1)
+	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),shift,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_1.1)
+	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),func,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_1.1)
+	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),shift,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_1.1)
+	@rm -rf $(HANDOFF_ECO_DIR)/sdc
+	@ls $(HANDOFF_ECO_DIR)/*
+
+# Write one level's constraints in one mode for release 1.1: $(1) level, $(2) SDC, $(3) mode, $(4) database, $(5) name
+define handoff_sdc_eco
+echo "handoff-eco: $(1) constraints in the $(3) mode"; \
+DESIGN=$(1) SDC=$(2) TILE_VIEWS=$(TILE_VIEWS_DIR) PLATFORM_DIR=$(ASAP7_DIR) FLOW_THREADS=$(THREADS) CORNERS=SS \
+  STAGE_DIR=$(HANDOFF_ECO_DIR)/sdc STAGE_IN=$(4) HANDOFF_MODE=$(3) \
+  HANDOFF_SDC=$(HANDOFF_ECO_DIR)/$(5)_$(3).sdc $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_ECO_DIR)/sdc/$(1)_$(3).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_ECO_DIR)/sdc/$(1)_$(3).log; exit 1; }
+endef
+
+# Layout picture of the ECO's top
+.PHONY: picture-eco
+picture-eco: eco
+	DESIGN=raster_partition DEF=$(ECO_DIR)/final/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
+	  TILE_LEF=$(TILE_VIEWS_DIR)/raster_tile.lef IMAGE=$(ECO_DIR)/layout.png IMAGE_WIDTH=1600 \
+	  $(PYTHON_EXE) scripts/draw_layout.py > $(ECO_DIR)/layout_png.log 2>&1

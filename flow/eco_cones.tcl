@@ -91,6 +91,10 @@ puts "Cone cells [llength $eco_cells]"
 set new_registers {}
 foreach register $eco_registers {
   lassign $register name master_name connections siblings
+
+  # Escape the brackets as the netlist reader stored the other registers' names, or readers of the DEF take them
+  # for bus bits
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $scan_twin $master_name]] $name]
   foreach {pin token} $connections {
     set net [token_net $token]

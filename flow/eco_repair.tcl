@@ -45,11 +45,28 @@ puts "Held [dict size $statuses] cells and [llength $held_nets] nets of release 
 # Repair slew, load and fanout on the new nets, then setup and hold on the routed metal of the new paths
 # Each round places what it added among the fixed cells and routes the nets that it changed.
 set before [llength [$block getInsts]]
+# The placer may shift a new cell to make room for a repair buffer, so every net of a cell that moved or changed
+# size is routed again too.
 proc repair_round {name script} {
   global block stage_dir
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]] }
+  }
   global_route -start_incremental
   uplevel #0 $script
   detailed_placement
+  set shifted 0
+  dict for {cell_name place} $before {
+    set inst [$block findInst $cell_name]
+    if {$inst eq "NULL" || [list [$inst getLocation] [[$inst getMaster] getName]] eq $place} { continue }
+    incr shifted
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$iterm isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+  }
+  puts "Round $name: $shifted new cells moved or resized, their nets routed again"
   global_route -end_incremental
   detailed_route -output_drc $stage_dir/${name}_drc.rpt -verbose 0
   read_extraction

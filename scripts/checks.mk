@@ -33,10 +33,10 @@ $(SCAN_CHAINS_TILE): scripts/scan_chains.tcl flow/settings_raster_tile.tcl build
 	@grep -E '$(CHAIN_LINES)' $(@D)/chains.log
 
 $(SCAN_CHAINS_TOP): scripts/scan_chains.tcl flow/settings_raster_partition.tcl $(SCAN_CHAINS_TILE) \
-  build/raster_partition/$(CHECK_STAGE)/raster_partition.odb
+  $(TOP_LAYOUT_DIR)/raster_partition.odb
 	@mkdir -p $(@D)
-	@echo "scan chains: tracing build/raster_partition/$(CHECK_STAGE)/raster_partition.v, log in $(@D)/chains.log"
-	@DESIGN=raster_partition NETLIST=build/raster_partition/$(CHECK_STAGE)/raster_partition.v OUT_DIR=$(@D) \
+	@echo "scan chains: tracing $(TOP_LAYOUT_DIR)/raster_partition.v, log in $(@D)/chains.log"
+	@DESIGN=raster_partition NETLIST=$(TOP_LAYOUT_DIR)/raster_partition.v OUT_DIR=$(@D) \
 	  TILE_LEF=$(CHECK_TILE_LEF) TILE_CHAINS=$(dir $(SCAN_CHAINS_TILE))chains.txt PLATFORM_DIR=$(ASAP7_DIR) \
 	  $(CHECK_RUN) scripts/scan_chains.tcl > $(@D)/chains.log 2>&1 || { grep -E '$(CHAIN_LINES)' $(@D)/chains.log; exit 1; }
 	@grep -E '$(CHAIN_LINES)' $(@D)/chains.log
@@ -52,27 +52,27 @@ check-scan-chain-cut: $(SCAN_CHAINS_TILE)
 
 # Show that the trace fails on a partition whose tile chains are as long as those of 16 chains a tile
 check-scan-chain-long: $(SCAN_CHAINS_TOP)
-	@mkdir -p build/raster_partition/checks/chain_long
-	@tclsh tests/cases/scan_chains_long.tcl $(dir $(SCAN_CHAINS_TILE))chains.txt build/raster_partition/checks/chain_long/tile_chains.txt
-	@! DESIGN=raster_partition NETLIST=build/raster_partition/$(CHECK_STAGE)/raster_partition.v OUT_DIR=build/raster_partition/checks/chain_long \
-	  TILE_LEF=$(CHECK_TILE_LEF) TILE_CHAINS=build/raster_partition/checks/chain_long/tile_chains.txt PLATFORM_DIR=$(ASAP7_DIR) \
-	  $(CHECK_RUN) scripts/scan_chains.tcl > build/raster_partition/checks/chain_long/chains.log 2>&1
-	@grep -h "TOO LONG\|FAILED" build/raster_partition/checks/chain_long/chains.log | head -3
-	@grep -q "TOO LONG" build/raster_partition/checks/chain_long/chains.log
+	@mkdir -p $(TOP_CHECK_DIR)/chain_long
+	@tclsh tests/cases/scan_chains_long.tcl $(dir $(SCAN_CHAINS_TILE))chains.txt $(TOP_CHECK_DIR)/chain_long/tile_chains.txt
+	@! DESIGN=raster_partition NETLIST=$(TOP_LAYOUT_DIR)/raster_partition.v OUT_DIR=$(TOP_CHECK_DIR)/chain_long \
+	  TILE_LEF=$(CHECK_TILE_LEF) TILE_CHAINS=$(TOP_CHECK_DIR)/chain_long/tile_chains.txt PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) scripts/scan_chains.tcl > $(TOP_CHECK_DIR)/chain_long/chains.log 2>&1
+	@grep -h "TOO LONG\|FAILED" $(TOP_CHECK_DIR)/chain_long/chains.log | head -3
+	@grep -q "TOO LONG" $(TOP_CHECK_DIR)/chain_long/chains.log
 	@echo "$@: the chain trace failed, as it must"
 
 # Count threshold voltages at both levels and in the whole partition, and hold buffers in the tile
 CELL_LINES = ^(ok |MISS|     |Checking|Cell check)
-check-cells: build/raster_tile/$(CHECK_STAGE)/raster_tile.odb build/raster_partition/$(CHECK_STAGE)/raster_partition.odb
-	@mkdir -p build/raster_tile/checks build/raster_partition/checks
+check-cells: build/raster_tile/$(CHECK_STAGE)/raster_tile.odb $(TOP_LAYOUT_DIR)/raster_partition.odb
+	@mkdir -p build/raster_tile/checks $(TOP_CHECK_DIR)
 	@status=0; \
 	  DESIGN=raster_tile DEF=build/raster_tile/$(CHECK_STAGE)/raster_tile.def OUT_DIR=build/raster_tile/checks \
 	    PLATFORM_DIR=$(ASAP7_DIR) $(CHECK_RUN) scripts/check_cells.tcl > build/raster_tile/checks/cells.log 2>&1 || status=1; \
 	  grep -E '$(CELL_LINES)' build/raster_tile/checks/cells.log; \
-	  DESIGN=raster_partition DEF=build/raster_partition/$(CHECK_STAGE)/raster_partition.def OUT_DIR=build/raster_partition/checks \
+	  DESIGN=raster_partition DEF=$(TOP_LAYOUT_DIR)/raster_partition.def OUT_DIR=$(TOP_CHECK_DIR) \
 	    TILE_LEF=$(CHECK_TILE_LEF) TILE_CELLS=build/raster_tile/checks/cells.txt PLATFORM_DIR=$(ASAP7_DIR) \
-	    $(CHECK_RUN) scripts/check_cells.tcl > build/raster_partition/checks/cells.log 2>&1 || status=1; \
-	  grep -E '$(CELL_LINES)' build/raster_partition/checks/cells.log; \
+	    $(CHECK_RUN) scripts/check_cells.tcl > $(TOP_CHECK_DIR)/cells.log 2>&1 || status=1; \
+	  grep -E '$(CELL_LINES)' $(TOP_CHECK_DIR)/cells.log; \
 	  exit $$status
 
 # Show that the cell check fails on a tile with too many SLVT cells, and on one with too many hold buffers

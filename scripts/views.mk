@@ -20,6 +20,11 @@ $(VIEWS_TARGETS): override THREADS = $(VIEWS_THREADS)
 check-views: check-views-tile check-views-top
 check-views-must-fail: check-views-shifted-arc check-views-wrong-corner
 
+# Routed layout of each level
+TOP_FINAL_DIR ?= build/raster_partition/final
+final_dir_raster_tile = build/raster_tile/final
+final_dir_raster_partition = $(TOP_FINAL_DIR)
+
 # View names of the corners
 views_name_SS = slow
 views_name_TT = typical
@@ -28,11 +33,11 @@ views_name_FF = fast
 # Time one level at one corner, first the view, then the routed level, which compares the two:
 # $(1) level, $(2) corner, $(3) view, $(4) constraints, $(5) folder, $(6) the tile's view name at the corner
 define views_sessions
-DESIGN=$(1) CORNER=$(2) PLATFORM_DIR=$(ASAP7_DIR) SDC=$(4) NETLIST=build/$(1)/final/$(1).v \
+DESIGN=$(1) CORNER=$(2) PLATFORM_DIR=$(ASAP7_DIR) SDC=$(4) NETLIST=$(final_dir_$(1))/$(1).v \
   VIEWS_MODEL=view VIEW_LIB=$(3) RESULTS=$(5)/$(1)_$(2)_view.txt \
   $(LAYOUT_RUN) scripts/check_views.tcl > $(5)/$(1)_$(2)_view.log 2>&1 && \
-DESIGN=$(1) CORNER=$(2) PLATFORM_DIR=$(ASAP7_DIR) SDC=$(4) NETLIST=build/$(1)/final/$(1).v \
-  SPEF=build/$(1)/final/$(1).spef TILE_LIB=$(TILE_VIEWS_DIR)/raster_tile_$(6).lib \
+DESIGN=$(1) CORNER=$(2) PLATFORM_DIR=$(ASAP7_DIR) SDC=$(4) NETLIST=$(final_dir_$(1))/$(1).v \
+  SPEF=$(final_dir_$(1))/$(1).spef TILE_LIB=$(TILE_VIEWS_DIR)/raster_tile_$(6).lib \
   VIEWS_MODEL=routed RESULTS=$(5)/$(1)_$(2)_routed.txt VIEW_RESULTS=$(5)/$(1)_$(2)_view.txt \
   TOLERANCE=$(VIEWS_TOLERANCE) $(LAYOUT_RUN) scripts/check_views.tcl > $(5)/$(1)_$(2)_routed.log 2>&1
 endef
@@ -46,12 +51,12 @@ endef
 
 # Check every corner of one level: $(1) level, $(2) views folder, $(3) constraints
 define views_level
-$(call views_inputs,$(sort build/$(1)/final/$(1).v build/$(1)/final/$(1).spef \
+$(call views_inputs,$(sort $(final_dir_$(1))/$(1).v $(final_dir_$(1))/$(1).spef \
   $(foreach corner,$(VIEWS_CORNERS),$(2)/$(1)_$(views_name_$(corner)).lib \
   $(TILE_VIEWS_DIR)/raster_tile_$(views_name_$(corner)).lib)))
 @mkdir -p $(VIEWS_CHECK_DIR)
 @rm -f $(VIEWS_CHECK_DIR)/$(1)_*
-@echo "$@: $(2) against build/$(1)/final, logs in $(VIEWS_CHECK_DIR)"
+@echo "$@: $(2) against $(final_dir_$(1)), logs in $(VIEWS_CHECK_DIR)"
 @status=0; \
   for pair in $(foreach corner,$(VIEWS_CORNERS),$(corner):$(views_name_$(corner))); do \
     corner=$${pair%:*}; name=$${pair#*:}; start=$$(date +%s); \
