@@ -91,6 +91,7 @@ eco:
 	$(MAKE) $(FINAL_VIEWS) $(ECO_DIR)/final/raster_partition.gds
 
 # Timing views of the ECO's top, each corner in a session of its own
+# The SPEF is named in the recipe, since a target's variables also reach the prerequisites that it rebuilds.
 ECO_VIEWS_DIR = $(ECO_DIR)/views
 
 $(ECO_DIR)/views/%: export SDC = $(TOP_VIEWS_SDC)
@@ -103,7 +104,8 @@ $(ECO_VIEWS_DIR)/raster_partition.lef: flow/views.tcl $(eco_inputs) $(TOP_VIEWS_
 	@mkdir -p $(@D)
 	@for corner in SS TT FF; do \
 	  echo "views-eco: flow/views.tcl at $$corner, log in $(@D)/views_$$corner.log"; \
-	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=$(ECO_DIR)/final/raster_partition.odb $(LAYOUT_RUN) flow/views.tcl \
+	  CORNER=$$corner STAGE_DIR=$(@D) STAGE_IN=$(ECO_DIR)/final/raster_partition.odb \
+	    VIEWS_SPEF=$(ECO_DIR)/final/raster_partition.spef $(LAYOUT_RUN) flow/views.tcl \
 	    > $(@D)/views_$$corner.log 2>&1 || { tail -n 30 $(@D)/views_$$corner.log; rm -f $@; exit 1; }; \
 	  grep -hE '$(STAGE_SUMMARY)' $(@D)/views_$$corner.log; \
 	done

@@ -6,7 +6,9 @@ source flow/open_design.tcl
 # Time the routed level on its extracted parasitics, under the views' SDC, which has no port drivers
 # Each corner's view comes from a session of its own, since a session with several corners loaded
 # gives the fast view the slow clock-to-output and hides hold misses a level up.
-read_spef build/$design/final/$design.spef
+set spef build/$design/final/$design.spef
+if {[info exists ::env(VIEWS_SPEF)]} { set spef $::env(VIEWS_SPEF) }
+read_spef $spef
 set corner_name [dict get $kit_corner_names $kit_corner]
 set view $stage_dir/${design}_$corner_name.lib
 write_timing_model -library_name ${design}_$corner_name $view
