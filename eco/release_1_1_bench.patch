@@ -34,10 +34,16 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
  
      // Port bookkeeping
      int           beats_in_triangle = 0;
-@@ -197,6 +199,44 @@
+@@ -197,6 +199,51 @@
      int          stream_pause_beats = 0;
      int          stream_pause_cycles = 0;
  
++    // Drop stream control
++    // These are members and not locals of the test, because a process forked with join_none must see the
++    // test's later writes, and some simulators hand such a process a copy of the locals.
++    bit          drop_stream_enable = 0;
++    bit          drop_stream_done = 0;
++
 +    // Dropped-cause model
 +    // The model settles each register edge one register cycle late. A write takes effect at the edge at
 +    // which cfg_bvalid rises, and the bench sees that rise only at the next register edge.
@@ -74,12 +80,13 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +    longint      last_transfer_edge = -1;
 +    int          consecutive_drop_pairs = 0;
 +    int          transfers_at_core_reset_edge = 0;
++    longint      observed_cycle = -1;
 +    int          drops_at_core_reset_edge = 0;
 +
      // Print a progress line
      string last_note = "";
  
-@@ -291,6 +331,123 @@
+@@ -291,6 +338,123 @@
        command_state = COMMAND_IDLE;
      endfunction
  
@@ -203,7 +210,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
      // Account for one core edge
      function void observe_edge();
        bit transfer;
-@@ -299,6 +456,7 @@
+@@ -299,6 +463,7 @@
        bit ar_fire;
        bit b_fire;
        bit r_fire;
@@ -211,7 +218,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        transfer = vif.prim_valid && vif.prim_ready;
        aw_fire = vif.l2_awvalid && vif.l2_awready;
        w_fire = vif.l2_wvalid && vif.l2_wready;
-@@ -306,6 +464,26 @@
+@@ -306,6 +471,26 @@
        b_fire = vif.l2_bvalid && vif.l2_bready;
        r_fire = vif.l2_rvalid && vif.l2_rready;
  
@@ -238,7 +245,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        if (!vif.rst_n) begin
          core_reset_cycles++;
          core_run_cycles = 0;
-@@ -418,11 +596,13 @@
+@@ -418,11 +603,13 @@
      // Print the verdict and end the run
      function void finish_bench();
        $display("checks: %0d rules, %0d evaluations, %0d failed", rule_evaluations.num(), evaluations, failures);
@@ -253,7 +260,21 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        $finish;
      endfunction
  
-@@ -1040,12 +1220,14 @@
+@@ -430,6 +617,13 @@
+       repeat (count) @(posedge vif.clk);
+     endtask
+ 
++    // Wait for the monitor to account for the current core edge
++    // A test process woken by the same edge may run before the monitor or after it, so a test waits here before it
++    // reads an edge that the monitor records at that edge.
++    task settle_edge();
++      wait (observed_cycle == vif.cycle);
++    endtask
++
+     // Register access
+     task reg_write(input logic [11:0] address, input logic [31:0] data,
+                    input logic [1:0] expected = RESP_OKAY, input string rule = "reg.write_response");
+@@ -1040,12 +1234,14 @@
        return vertex_triangle(vx, vy, st, chance(80));
      endfunction
  
@@ -271,7 +292,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        wait_cycles(16);
        @(posedge vif.reg_clk);
        vif.rst_n <= 1;
-@@ -1683,7 +1865,7 @@
+@@ -1683,7 +1879,7 @@
        expect_register(REG_DEPTH_PITCH, 32'hFFFF_FFFF, 32'h00FF_FF00, "reg.pitch_other_bits_read_zero");
        expect_register(REG_CLEAR_COLOR, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
        expect_register(REG_CLEAR_DEPTH, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "reg.read_back");
@@ -280,7 +301,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        for (int i = 0; i < 4; i++) begin
          logic [31:0] pattern;
          pattern = random32();
-@@ -2383,11 +2565,15 @@
+@@ -2383,11 +2579,15 @@
        vif.reg_rst_n <= 0;
        for (int i = 0; i < length; i++) begin
          @(posedge vif.reg_clk);
@@ -297,7 +318,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
          check(!vif.cfg_bvalid && !vif.cfg_rvalid, "reset.register_slave_silent",
                $sformatf("bvalid %b rvalid %b in register reset", vif.cfg_bvalid, vif.cfg_rvalid));
          end
-@@ -2633,6 +2819,573 @@
+@@ -2633,6 +2833,575 @@
        compare_surfaces(1, 1, "framing.image");
      endtask
  
@@ -473,6 +494,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +            finish_drop(kind);
 +          end
 +        join
++        settle_edge();
 +        set_edge = setting_edge(last_drop_edge);
 +        if (read_effect_edge == set_edge)
 +          reached["read at the setting edge"]++;
@@ -512,6 +534,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +              finish_drop(kind);
 +            end
 +          join
++          settle_edge();
 +          write_edge = write_effect_edge;
 +          set_edge = setting_edge(last_drop_edge);
 +          wait_cycles(4);
@@ -570,6 +593,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +            reg_write(REG_IRQ_STATUS, 32'h8);
 +          end
 +        join
++        settle_edge();
 +        write_edge = write_effect_edge;
 +        set_edge = setting_edge(last_drop_edge);
 +        wait_cycles(4);
@@ -605,6 +629,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +            send_drop(0);
 +          end
 +        join
++        settle_edge();
 +        clear_edge = write_effect_edge;
 +        wait_cycles(4);
 +        reg_read(REG_DROP_COUNT, drops);
@@ -774,17 +799,15 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +      wait_cycles(4);
 +      check(vif.cfg_irq, "irq.dropped_pin_unmasked", "cfg_irq low with dropped set and enabled");
 +      begin
-+        bit streaming;
-+        bit stream_done;
-+        streaming = 1;
-+        stream_done = 0;
++        drop_stream_enable = 1;
++        drop_stream_done = 0;
 +        fork
 +          begin
-+            while (streaming) begin
++            while (drop_stream_enable) begin
 +              send_drop(random_range(0, 4));
 +              wait_cycles(random_range(0, 5));
 +            end
-+            stream_done = 1;
++            drop_stream_done = 1;
 +          end
 +        join_none
 +        wait_cycles(10);
@@ -815,8 +838,8 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
 +        join
 +        expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h8, "irq.enable_write_after_register_reset");
 +        wait_cycles(40);
-+        streaming = 0;
-+        wait (stream_done);
++        drop_stream_enable = 0;
++        wait (drop_stream_done);
 +        wait_cycles(6);
 +        expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h8, "irq.dropped_after_register_reset_recorded");
 +        check(vif.cfg_irq, "irq.dropped_pin_unmasked", "cfg_irq low after drops that followed the register reset");
@@ -871,7 +894,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
      function new(virtual raster_bench_if bench_vif);
        vif = bench_vif;
        model = new();
-@@ -2640,21 +3393,88 @@
+@@ -2640,21 +3409,88 @@
        cfg = new(bench_vif);
      endfunction
  
@@ -974,7 +997,7 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
          "workload":   test_workload();
          "diagonal":   test_diagonal();
          "random":     test_random();
-@@ -2666,8 +3486,53 @@
+@@ -2666,8 +3502,53 @@
          "core_reset": test_core_reset();
          "reg_reset":  test_reg_reset();
          "framing":    test_framing();
@@ -1029,7 +1052,15 @@ diff -ruN a/tb/raster_partition_tb.sv b/tb/raster_partition_tb.sv
        finish_bench();
      endtask
  
-@@ -2690,8 +3555,8 @@
+@@ -2676,6 +3557,7 @@
+       forever begin
+         @(posedge vif.clk);
+         observe_edge();
++        observed_cycle = vif.cycle;
+       end
+     endtask
+ 
+@@ -2690,8 +3572,8 @@
  
    // Stop a run that hangs
    always @(posedge bus.clk) begin
