@@ -6,10 +6,67 @@ the chip's integration. It holds twelve copies of a hardened raster tile, 48
 SRAMs of the kit's 64x64 register file and the top's own logic, on one supply
 pair and two clocks.
 
-Figures below come from the release run of commit ``7ba0352``
-(``make release``). The power breakdown and the view check are steps of that
-run. The breakdown writes its tables to ``build/power/power_breakdown.rst``, so
-that they can be copied here after each release run.
+The current release is 1.1, which adds one interrupt cause to release 1.0 and
+was made as an ECO on release 1.0's routed top. The next section says what
+changed for you. Figures in the later sections come from the release run of
+release 1.0, commit ``7ba0352`` (``make release``), except where they name
+release 1.1. The power breakdown and the view check are steps of that run. The
+breakdown writes its tables to ``build/power/power_breakdown.rst``, so that
+they can be copied here after each release run.
+
+
+Release 1.1
+-----------
+
+Release 1.1 adds the interrupt cause ``dropped``, bit 3 of ``IRQ_ENABLE`` and
+``IRQ_STATUS``, which is set whenever ``DROP_COUNT`` counts. The interface
+specification gives its timing and marks the change. In release 1.0 the bit
+read 0 in both registers and ignored writes, so software that never writes it
+sees no difference. No port, no other register and no other behaviour
+changed.
+
+The change was made as an ECO on release 1.0's routed top, with the outline,
+the pins and their order, the placement of every cell of release 1.0 but 13
+removed gates, and the clock tree kept. The tile is release 1.0's, byte for
+byte. Sign-off's frozen check holds the ECO's top to these
+(``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - view
+     - release 1.1
+     - note
+   * - partition LEF
+     - unchanged
+     - the abstract written from the ECO's layout equals release 1.0's byte for byte
+   * - pin order (``.pins``)
+     - unchanged
+     -
+   * - partition GDS, DEF, netlist, SPEF
+     - new
+     - 235 cells added in free sites among release 1.0's cells, and 13 removed
+   * - partition Liberty at SS, TT and FF
+     - new
+     - rewritten from the ECO's layout, and held to it by ``make check-views``
+   * - partition SDC of both modes
+     - same budgets
+     - written again from the ECO's database, where the register ports' reference pin is now ``u_reg_block.clear_color[8]`` in place of ``u_reg_block.w_data[21]``, another register of the block near the register clock's mean arrival
+   * - scan chains 20 and 23
+     - longer by 1 and 2 flops
+     - chain 20 is no longer inverted (see Scan)
+   * - every tile file
+     - unchanged
+     - release 1.0's tile, byte for byte
+
+``make handoff-eco`` writes the 1.1 hand-off to ``build/handoff/release_1.1/``.
+Every file name carries the release (``raster_partition_1.1.gds``,
+``raster_partition_1.1_slow.lib`` and so on), so that you can keep both
+releases side by side. Cell, macro, pin and library names stay those of
+release 1.0, so the 1.1 views replace the 1.0 views in the chip's database
+without any other change. ``make handoff`` still writes release 1.0's views to
+``build/handoff/raster_partition/`` and ``build/handoff/raster_tile/``.
 
 
 Hand-off files
@@ -470,7 +527,10 @@ The partition has 24 scan chains, which share ``scan_en``. Chains 0 to 19 run
 through the tile row, entering tile 0 on the west edge and passing each tile's
 own chain of the same number to tile 11. Chains 20 to 22 hold the top's
 registers on ``clk``, and chain 23 those on ``reg_clk``. Lengths come from the
-scan chain trace of the release run of commit ``7ba0352``.
+scan chain trace of release 1.1's layout. Release 1.1 added one flop to chain
+20 (1,509 flops in release 1.0, inverted) and two to chain 23 (277 in
+release 1.0), so test patterns of release 1.0 must be generated again for
+these two chains.
 
 .. list-table::
    :header-rows: 1
@@ -491,18 +551,13 @@ scan chain trace of the release run of commit ``7ba0352``.
      - 12
      - ``clk``
      - no
-   * - 20
-     - 1,509
-     - 0
-     - ``clk``
-     - yes
-   * - 21, 22
+   * - 20, 21, 22
      - 1,510
      - 0
      - ``clk``
      - no
    * - 23
-     - 277
+     - 279
      - 0
      - ``reg_clk``
      - yes

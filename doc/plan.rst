@@ -433,9 +433,13 @@ scripted stages, each with its database:
    new buffers only, placed in free sites and routed incrementally.
 #. Fill is inserted again, and the GDS, netlist and parasitics are written.
 
-About 150 cells are expected to be added and 80 removed, on about 300 nets, as
-the new cones repeat some decode logic that stays in use elsewhere. No cell of
-release 1.0 moves. The ECO's sign-off configuration holds these figures as
+About 150 cells were expected to be added and 80 removed, on about 300 nets,
+as the new cones repeat some decode logic that stays in use elsewhere. The
+ECO's first complete run copied 120 cone cells, removed only 13 gates, since
+most of the old interrupt logic still feeds the other causes, and added 115
+buffers for slew, wire length and one hold path, so 235 cells were added. The
+router took up 363 nets of release 1.0 again, 264 of them neighbours of the
+changed nets. No cell of release 1.0 moves. The ECO's sign-off configuration holds these figures as
 goals, and timing, power, IR drop and layers to release 1.0's limits. Its
 frozen table keeps the outline, the pins and their order, the placement of
 every cell of release 1.0 but the removed gates and the fill, and the clock
