@@ -164,27 +164,27 @@ open.
      - The ECO clocked each new flop from the nearest leaf buffer of its clock. Behind the primitive input's gate, which opens only on a transfer, the widening register misses a drop with no transfer after it. A bit of a gated register bank clocked every cycle loses its value one edge after it is set.
      - high
      - Each new flop takes the clock net of its nearest sibling in the database, a register that the new netlist clocks from the same source, so it sits behind the same gate as its bank and never on a tile-pin buffer or the lockup latch's arm.
-     - sign-off ``equiv`` and ``frozen`` of the ECO, ``test=irq_drop`` on the final netlist (``gatesim``)
+     - sign-off ``equiv`` and ``frozen`` of the ECO, ``test=framing,irq_drop`` on the final netlist (``gatesim``)
    * - 19
      - Beats 0 and 1 are accepted, then a core reset, then beat 2 with ``prim_last`` is accepted after it. That beat is a one-beat triangle, dropped and counted, and sets the cause, while the specification said that a cut triangle sets nothing.
      - medium
      - The specification says that beats after a core reset are framed anew, so the rest of a cut triangle is dropped and sets the cause, and that an abort first avoids it.
-     - ``test=irq_drop``
+     - ``test=framing,irq_drop``
    * - 20
      - A drop at the edge at which ``rst_n`` is first sampled low. ``prim_ready`` is high before that edge, so the transfer takes place, and the specification did not say whether the surviving cause is set.
      - medium
      - The specification says that the transfer takes place and that its drop is counted and sets the cause.
-     - ``test=irq_drop``
+     - ``test=framing,irq_drop``
    * - 21
      - A write of 1 to bit 3 and a drop meet. The specification did not say at which edge a write takes effect or which edge's value a read returns, so a same-cycle case could not be told from the ports.
      - medium
      - A write takes effect at the edge at which ``cfg_bvalid`` rises, and a read returns the values held just before the edge at which ``cfg_rvalid`` rises.
-     - ``test=irq_drop`` (offset sweep of the write against the drop)
+     - ``test=framing,irq_drop`` (offset sweep of the write against the drop)
    * - 22
      - ``PERF_CLEAR`` against drops at three consecutive core edges. The specification did not give the core edge at which the counters clear, so ``DROP_COUNT`` could read 0, 1 or 2.
      - medium
      - The counters clear at the second core edge after the edge at which the ``PERF_CLEAR`` write takes effect, and an event that would count at that edge is lost.
-     - ``test=irq_drop``
+     - ``test=framing,irq_drop``
    * - 23
      - The ECO named only GDS, netlist and parasitics as its outputs, and said nothing of scan. A new flop on a tile-row chain would lengthen a chain of 4,750 flops, and the chip's test patterns would fail on it.
      - medium

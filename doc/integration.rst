@@ -46,7 +46,7 @@ byte. Sign-off's frozen check holds the ECO's top to these
      -
    * - partition GDS, DEF, netlist, SPEF
      - new
-     - 235 cells added in free sites among release 1.0's cells, and 13 removed
+     - 234 cells added in free sites among release 1.0's cells, and 13 removed
    * - partition Liberty at SS, TT and FF
      - new
      - rewritten from the ECO's layout, and held to it by ``make check-views``

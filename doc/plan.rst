@@ -437,8 +437,8 @@ About 150 cells were expected to be added and 80 removed, on about 300 nets,
 as the new cones repeat some decode logic that stays in use elsewhere. The
 ECO's first complete run copied 120 cone cells, removed only 13 gates, since
 most of the old interrupt logic still feeds the other causes, and added 115
-buffers for slew, wire length and one hold path, so 235 cells were added. The
-router took up 363 nets of release 1.0 again, 264 of them neighbours of the
+buffers for slew, wire length and one hold path, and the final layout holds 234 new cells. The
+router took up 371 nets of release 1.0 again, 272 of them neighbours of the
 changed nets. No cell of release 1.0 moves. The ECO's sign-off configuration holds these figures as
 goals, and timing, power, IR drop and layers to release 1.0's limits. Its
 frozen table keeps the outline, the pins and their order, the placement of

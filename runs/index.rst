@@ -457,3 +457,23 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``release_first.rst``
+   * - eco-1
+     - top
+     - ECO of release 1.1 on route-8's top to GDS, whole sign-off with ``--release``
+     - +43.5
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 6,200
+     - ``release_1_1.rst``
+   * - flat-11
+     - partition
+     - flat timing, the tile and the ECO's top (release 1.1)
+     - +26.2
+     - 0
+     - +11.2 (FF)
+     - 
+     - 
+     - 
+     - ``release_1_1.rst``
