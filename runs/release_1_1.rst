@@ -66,9 +66,12 @@ Figures
 -------
 
 Sign-off of the ECO's top (``raster_partition-eco``), against release 1.0's
-top (``raster_partition``), from the record run::
+top (``raster_partition``). The record run passed first, and the run with
+``--release``, whose record check holds its figures within 2% of the record's,
+passed with the same figures::
 
-  SIGNOFF PASS raster_partition-eco: 31 passed; not applicable: antenna, faults, record
+  SIGNOFF PASS raster_partition-eco: 31 passed; not applicable: antenna, faults, record   (--record)
+  SIGNOFF PASS raster_partition-eco: 32 passed; not applicable: antenna, faults           (--release)
   PASS  frozen       6 of 6 items passed
         note: placement: frozen.except allows 13 changes
         note: clock_tree: frozen.except allows 3 changes

@@ -9,30 +9,40 @@ slave at half the core clock. The specification is in `doc/` (the plan in
 `doc/plan.rst`, ports and registers in `doc/interface.rst`), and the notes for
 chip integration are in `doc/integration.rst`.
 
-![Routed partition: 12 tiles along the south edge, SRAM groups along the north edge, the top's cells in the band between](doc/images/raster_partition_routed.png)
+![Routed partition of release 1.1: 12 tiles along the south edge, SRAM groups along the north edge, the top's cells in the band between](doc/images/raster_partition_1_1_routed.png)
 
-The picture is drawn by `scripts/draw_layout.py` (`make pictures`) from the
-routed top of the release run.
+The picture is drawn by `scripts/draw_layout.py` (`make picture-eco`) from the
+routed top of release 1.1. Its 234 new cells are too few to see at this scale.
 
-This is release 1.0, from commit `7ba0352`. Both levels are signed off. One
-`make release` from a clean checkout of that commit rebuilt the tile and the
-top to GDS with no router violation, gave SIGNOFF PASS at each level with
-`--release`, and passed the project's own checks, flat timing, the view check,
-the power breakdown and the hand-off (`runs/release_first.rst`). No target is
-pending. The RTL was frozen at commit `31b23c0`, and has changed once since
-then, at commit `c18f541`, for 20 scan chains a tile.
+This is release 1.1, from commit `27de53b`. It adds the interrupt cause
+`dropped` (bit 3 of `IRQ_ENABLE` and `IRQ_STATUS`) to release 1.0, as an ECO
+on release 1.0's routed top: the patched RTL and bench are in `eco/`, the ECO's
+stages in `flow/eco_*.tcl` (`make eco`), and its sign-off configuration is
+`signoff/raster_partition_eco.toml`. The ECO's top gave SIGNOFF PASS with
+`--release`, and its flat timing, view check, scan, reset and cell checks
+passed (`runs/release_1_1.rst`). The tile and release 1.0's top are byte for
+byte those that release 1.0's run signed off (commit `7ba0352`,
+`runs/release_first.rst`); they were not signed off again for this release,
+and `make release` was not run end to end. No target is pending. The frozen
+RTL still rebuilds release 1.0, since `make` applies the patches to a copy.
 
 ## Targets and results
 
-Figures come from the release run of commit `7ba0352`,
-`make release THREADS=8 SIGNOFF_FLAGS="-j 8"` from a clean checkout.
+Figures of the tile come from release 1.0's release run of commit `7ba0352`.
+Figures of the partition's top come from release 1.1's sign-off of the ECO's
+top with `--release` and its checks, run at commit `27de53b` (the run
+and its commands are in `runs/release_1_1.rst`).
 
 | target | specification | result | status |
 |---|---|---|---|
+| dropped-triangle interrupt (release 1.1) | bit 3 set by every drop, W1C, each reset as specified | `test=framing,irq_drop` passes on the RTL and on the synthesized and final netlists | met |
+| ECO: cells moved, resized | none | 0 and 0 (sign-off `frozen`) | met |
+| ECO: cells added, nets rerouted | goals of at most 260 and 650, set before sign-off | 234 added, 13 removed, 618 nets rerouted | met |
+| ECO: pins, pin order, outline, placement, clock tree kept | `[frozen]` of release 1.0's routed top | all kept; 13 removed gates and 3 new clock sinks listed | met |
 | fill rate, full-bin opaque triangles | at least 46 fragments a cycle (48 peak) | 47.49 | met |
 | colour resolve | at most 384 cycles of write data | 384 | met |
 | small triangles accepted | the port's rate, one every 3 cycles | 0.333 a cycle | met |
-| setup at SS, 1.0 GHz | no negative slack | tile +32.3 ps, top +43.6 ps (sign-off); flat +26.2 ps | met |
+| setup at SS, 1.0 GHz | no negative slack | tile +32.3 ps, top +43.5 ps (sign-off); flat +26.2 ps | met |
 | hold at SS and FF | no negative slack | tile +11.6 ps, top +11.2 ps (sign-off, FF); flat +11.2 ps at FF | met |
 | tile-to-tile boundaries, flat timing | setup and hold met at all 11, SS and FF | worst setup +172.4 ps (SS), worst hold +54.7 ps (FF) | met |
 | clock skew across all tiles | 100 ps | 83.5 ps at SS, 57.8 ps at FF (derates counted) | met |
@@ -42,14 +52,29 @@ Figures come from the release run of commit `7ba0352`,
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as required; 0 router violations at both levels | met |
 | static IR drop | 0.75% tile, 2.25% top | tile 0.12% and 0.13%; top 1.87% and 1.68% (VDD and VSS) | met |
 | SLVT share | at most 35% of cells | tile 18.3%, top 16.9%, partition 18.2% | met |
-| hold buffers | under 8% of tile cell area | tile 4.05%, top 4.58% | met |
-| equivalence | final netlist equal to the synthesized one and to the RTL | tile and top pass `equiv` and `rtl` | met |
-| testbench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | every run; tile 30 and 19 caught, top 28 and 19 caught; lines and branches 100% tile, 99.8% top | met |
+| hold buffers | under 8% of tile cell area | tile 4.05%, top 4.57% | met |
+| equivalence | final netlist equal to the synthesized one and to the RTL | tile and the ECO's top pass `equiv` and `rtl`, the top against the patched RTL | met |
+| testbench, mutants, coverage | all runs pass; 85% of 30 and 70% of 20 mutants; 90% of lines and branches | every run; tile 30 and 19 caught, the patched top 28 and 19 caught; lines and branches 100% tile, 99.8% and 99.8% the patched top | met |
 | scan chains | about 5,000 flops a chain | 4,740 to 4,752 in each of the 20 chains through the tile row, top chains up to 1,510 | met |
-| cells | tile about 28,000, top about 14,000 | tile 37,254, top 17,694, partition 464,742 (synthesis) | planned size corrected |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (27 checks), top SIGNOFF PASS (30 checks), both with `--release` | met |
+| cells | tile about 28,000, top about 14,000 | tile 37,254, top 17,818, partition 464,866 (synthesis) | planned size corrected |
+| sign-off | SIGNOFF PASS at every level | tile SIGNOFF PASS (27 checks, release 1.0), the ECO's top SIGNOFF PASS (32 checks), both with `--release` | met |
 
 ## What is closed
+
+* Release 1.1 adds the interrupt cause `dropped`, specified in the interface
+  specification (marked as new in 1.1) and reviewed before the RTL change
+  (review rows 18 to 26). The change was made as an ECO on release 1.0's
+  routed top with its own sign-off configuration, which holds the outline,
+  pins, pin order, placement and clock tree with sign-off's frozen check, and
+  the change's size with goals. The integration notes say which views changed
+  (the LEF and the tile did not) and give the new lengths of scan chains 20
+  and 23.
+* The ECO finds the changed cones by comparing the two synthesized tops by
+  function, not structure, since synthesis restructured thousands of
+  unchanged cones. It found exactly the five registers of the change, which
+  sign-off's `equiv` check confirms.
+
+Release 1.0 closed these:
 
 * The top's clock tree splits each clock gate whose registers span more than
   one tile's width, clocks the SRAMs 60 ps ahead of the registers, and feeds
@@ -71,6 +96,21 @@ Figures come from the release run of commit `7ba0352`,
   (`make power-breakdown`).
 
 ## What is open or was not checked
+
+* `make signoff` and `make release`, which now build and sign off all three
+  levels from a clean checkout, were not run end to end for release 1.1. The
+  tile's and release 1.0's top's sign-off stand from release 1.0's run, on
+  layouts that are byte for byte the same.
+* The ECO's router took up 272 neighbouring nets of release 1.0 besides the
+  346 nets that the change made, removed or reconnected. Holding the other
+  wiring fixed was not tried.
+* The base has no spare cells, so the change could not have been made in
+  metal alone. `runs/release_1_1.rst` estimates what a set of spare cells
+  would cost for later metal-only ECOs; none were added to release 1.0's base.
+* The new test first passed in the simulator and failed in sign-off's
+  Verilator, which ordered two bench processes at one clock edge the other
+  way. The bench now waits for its monitor, but a new test should always be
+  run under sign-off before it is trusted.
 
 * Mutants 93 (tile) and 102 (top) still survive. Each changes a read or a
   register load that no port sees, and neither is proved equivalent
@@ -102,8 +142,11 @@ Figures come from the release run of commit `7ba0352`,
 
 ## Hand-off
 
-`make handoff` writes both levels' views to `build/handoff/`, and the
-integration notes say what each file is for:
+`make handoff-eco` writes release 1.1's views to `build/handoff/release_1.1/`,
+with the release in every file name, and the integration notes say what
+changed from release 1.0. `make handoff` writes release 1.0's views of both
+levels to `build/handoff/`, and the integration notes say what each file is
+for:
 
 * `raster_partition/`: GDS with the tile merged in, LEF, Liberty at SS, TT and
   FF, netlist, SPEF, DEF, SDC of the functional and scan shift modes, and the
@@ -116,18 +159,21 @@ integration notes say what each file is for:
 | command | what it does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command: lock, design, bench, mutant and coverage checks at both levels, the tile and top flows to legalized placement, equivalence of the placed tile netlist with the RTL, the early sign-off at both levels, and the floorplan, scan, reset and cell checks |
-| `make layout` | both levels to GDS, the top on the routed tile's views |
-| `make signoff` | every level from a clean checkout to GDS, sign-off of the tile and then the top, and the project's own checks on the final layouts |
-| `make release` | `make signoff` with the release bars, then the view check, the power breakdown, the hand-off and the pictures (about 2 hours with 8 threads) |
+| `make layout` | both levels to GDS, the top on the routed tile's views (release 1.0) |
+| `make eco` | release 1.1: the patches applied to a copy, the patched top synthesized, and the ECO's stages on release 1.0's routed top to GDS, in about 3 minutes |
+| `make signoff` | every level from a clean checkout to GDS, the ECO, sign-off of the tile, release 1.0's top and the ECO's top, and the project's own checks on both tops' layouts |
+| `make release` | `make signoff` with the release bars, then the view checks, the power breakdown, both hand-offs and the pictures (about 3 hours with 8 threads) |
+| `make checks-eco`, `make check-flat-eco`, `make check-views-eco` | the project's checks, flat timing and the view check on the ECO's top |
 | `make check-flat` | flat timing of the partition with every tile copy, at SS and FF in both modes, with the 11 boundaries and the skew across the tiles |
 | `make check-views` | each level's Liberty views against its routed netlist and parasitics, at SS and FF |
 | `make power-breakdown` | the partition's power at TT by group, from both levels' final layouts |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, DEF, SDC and pin order of both levels into `build/handoff/` |
+| `make handoff-eco` | the same views of release 1.1 into `build/handoff/release_1.1/` |
 | `make model` | the Murphi models of ordering and hand-over (needs the `rumur` package) |
 | `make mutant-proofs` | the equivalence proofs of mutants 5 and 11 (about 35 minutes) |
 | `make pictures` | pictures of both routed levels |
 
-`make signoff SIGNOFF_FLAGS=--record` writes both levels' figures to
+`make signoff SIGNOFF_FLAGS=--record` writes every level's figures to
 `runs/signoff.csv`. The release bars of `make release` hold the figures to
 that record and allow no open item.
 
@@ -147,7 +193,8 @@ must fail. `scripts/power_breakdown.tcl` splits the power figure, and
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL: `tile/`, `top/`, `common/` (wrappers) and `model/` (the SRAM's simulation model) |
+| `rtl/` | the RTL of release 1.0: `tile/`, `top/`, `common/` (wrappers) and `model/` (the SRAM's simulation model) |
+| `eco/` | release 1.1's changes to the RTL and the bench, as patches that make applies to a copy in `build/eco_source/` |
 | `tb/` | the self-checking testbench and the reference model |
 | `model/` | Murphi models |
 | `constraints/` | SDC of both levels, for every mode, and for the timing views |
