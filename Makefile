@@ -19,7 +19,6 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?=
 TILE_CONFIG = signoff/raster_tile.toml
 TOP_CONFIG = signoff/raster_partition.toml
-ECO_CONFIG = signoff/raster_partition_eco.toml
 
 .PHONY: help ci ci-function ci-layout ci-flow ci-early ci-checks signoff release power-sources mutant-proofs
 
@@ -28,7 +27,7 @@ help:
 	@echo "make layout      both levels to GDS, the top on the routed tile's views"
 	@echo "make signoff     every level from a clean checkout, then sign-off and the project's own checks"
 	@echo "make release     make signoff with the release bars, the view checks, the power breakdown and both hand-offs"
-	@echo "make eco         release 1.1: the patched RTL and bench, and the ECO on release 1.0's routed top to GDS"
+	@echo "make eco         a functional ECO on a routed top (ECO_PATCHES, ECO_BASE, ECO_START), outside sign-off"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
 	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
@@ -41,13 +40,11 @@ ci: ci-function ci-layout
 	@echo "ci: all checks passed"
 
 # Run the specification's lock, the design files, the bench, the mutants and, since the RTL freeze, coverage
-# at both levels, and apply release 1.1's patches and run their bench under the ECO's configuration
+# at both levels
 ci-function:
 	$(SIGNOFF) lock
 	$(SIGNOFF) run $(TILE_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/tile_function
 	$(SIGNOFF) run $(TOP_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/top_function
-	$(MAKE) eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/ci/eco_function
 
 # Place both levels, prove the placed tile equal to its RTL, and check constraints, taps and floorplan
 ci-layout:
@@ -72,20 +69,15 @@ ci-checks:
 	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-chain-long check-scan-gate-disabled
 
 # Sign-off
-# Build every level to GDS, apply release 1.1's ECO, run the command on the tile, on release 1.0's top and on
-# the ECO's top, whose levels checks read the tile's run, and run the project's own checks on the final
-# layouts of both tops. A failing step stops none of the others.
+# Build every level to GDS, run the command on the tile and on the top, whose levels checks read the tile's
+# run, and run the project's own checks on the final layouts. A failing step stops none of the others.
 signoff:
 	$(MAKE) layout
-	$(MAKE) eco
 	@status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_FLAGS) $(TILE_CONFIG) || status=1; \
 	  $(SIGNOFF) run $(SIGNOFF_FLAGS) $(TOP_CONFIG) || status=1; \
-	  $(SIGNOFF) run $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
-	  $(MAKE) checks-eco || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
-	  $(MAKE) check-flat-eco || status=1; \
 	  if [ $$status -ne 0 ]; then echo "signoff: some step failed, see above"; fi; \
 	  exit $$status
 
@@ -101,19 +93,15 @@ mutant-proofs:
 # pictures. A failing step stops none of the others.
 release:
 	$(MAKE) layout
-	$(MAKE) eco
 	@status=0; \
 	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(TILE_CONFIG) || status=1; \
 	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(TOP_CONFIG) || status=1; \
-	  $(SIGNOFF) run --release $(SIGNOFF_FLAGS) $(ECO_CONFIG) || status=1; \
 	  $(MAKE) checks checks-must-fail CHECK_STAGE=final $(FINAL_VIEWS) || status=1; \
-	  $(MAKE) checks-eco || status=1; \
 	  $(MAKE) check-flat check-flat-late-tile || status=1; \
-	  $(MAKE) check-flat-eco || status=1; \
 	  $(MAKE) $(FINAL_VIEWS) views-top || status=1; \
-	  $(MAKE) check-views check-views-must-fail check-views-eco || status=1; \
+	  $(MAKE) check-views check-views-must-fail || status=1; \
 	  $(MAKE) power-breakdown || status=1; \
-	  $(MAKE) handoff handoff-eco pictures picture-eco || status=1; \
+	  $(MAKE) handoff pictures || status=1; \
 	  if [ $$status -ne 0 ]; then echo "release: some step failed, see above"; else echo "release: every step passed"; fi; \
 	  exit $$status
 

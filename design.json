@@ -74,7 +74,7 @@
       "+test=throughput",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=framing"
+      "+test=framing,irq_drop"
     ]
   },
   "spec": "doc/interface.rst",

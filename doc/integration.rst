@@ -60,13 +60,13 @@ byte. Sign-off's frozen check holds the ECO's top to these
      - unchanged
      - release 1.0's tile, byte for byte
 
-``make handoff-eco`` writes the 1.1 hand-off to ``build/handoff/release_1.1/``.
-Every file name carries the release (``raster_partition_1.1.gds``,
-``raster_partition_1.1_slow.lib`` and so on), so that you can keep both
-releases side by side. Cell, macro, pin and library names stay those of
-release 1.0, so the 1.1 views replace the 1.0 views in the chip's database
-without any other change. ``make handoff`` still writes release 1.0's views to
-``build/handoff/raster_partition/`` and ``build/handoff/raster_tile/``.
+Release 1.1's hand-off is rebuilt on a checkout of its commit, ``27de53b``,
+where ``make handoff-eco`` writes it to ``build/handoff/release_1.1/``. Every
+file name carries the release (``raster_partition_1.1.gds``,
+``raster_partition_1.1_slow.lib`` and so on), so that you can keep releases
+side by side. Cell, macro, pin and library names stay those of release 1.0, so
+the 1.1 views replace the 1.0 views in the chip's database without any other
+change.
 
 
 Hand-off files

@@ -1,10 +1,13 @@
-# Release 1.1: the dropped-triangle interrupt, as an ECO on release 1.0's routed top
+# A functional ECO on a routed top, as release 1.1 was made on the base's top
+# The next ECO names its patches (RTL, bench and design file, applied with patch -p1 to a copy of the sources),
+# the synthesized netlist of the base and the base's routed database. Release 1.1's patches are folded into
+# rtl/ and tb/; with none named, the stages find no changed cone.
 
-ECO_PATCHES  = eco/release_1_1_rtl.patch eco/release_1_1_bench.patch
+ECO_PATCHES ?=
 ECO_SOURCE   = build/eco_source
 ECO_DIR      = build/raster_partition_eco
-ECO_START    = build/raster_partition/final/raster_partition.odb
-ECO_BASE     = build/raster_partition/synth/raster_partition.v
+ECO_START   ?= build/raster_partition/final/raster_partition.odb
+ECO_BASE    ?= build/raster_partition/synth/raster_partition.v
 ECO_NETLIST  = $(ECO_DIR)/synth/raster_partition.v
 ECO_TOP_RTL  = $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 BENCH_FILES  = $(sort $(wildcard tb/*.sv tb/*.txt))
@@ -28,7 +31,7 @@ $(ECO_SOURCE)/design.json: $(ECO_SOURCE)/inputs.sha256
 	@sed -i -E 's#"(rtl|tb)/#"$(ECO_SOURCE)/\1/#' $@
 	@echo "eco-source: $$(grep -c '"$(ECO_SOURCE)/' $@) paths in $@"
 
-# Cones that changed, found by comparing release 1.0's synthesized top with the patched one
+# Cones that changed, found by comparing the base's synthesized top with the patched one
 ECO_LEFS = $(CELL_LEFS) $(SRAM_LEF) $(TILE_VIEWS_DIR)/raster_tile.lef
 
 $(ECO_DIR)/cones/cones.tcl: flow/eco_cones.py $(ECO_NETLIST) $(ECO_BASE)
@@ -74,7 +77,7 @@ $(eval $(call eco_stage,repair,flow/eco_repair.tcl flow/report_tools.tcl,$(ECO_D
 $(eval $(call eco_stage,fill,flow/fill.tcl,$(ECO_DIR)/repair/raster_partition.odb))
 $(eval $(call eco_stage,final,flow/final.tcl flow/report_tools.tcl,$(ECO_DIR)/fill/raster_partition.odb))
 
-# GDS of the ECO's top, with the tile's GDS as release 1.0 built it
+# GDS of the ECO's top, with the tile's GDS as the base's release built it
 $(ECO_DIR)/final/raster_partition.gds: $(ECO_DIR)/final/raster_partition.odb flow/merge_gds.py build/raster_tile/final/raster_tile.gds
 	@echo "eco-gds: flow/merge_gds.py, log in $(@D)/gds.log"
 	@$(MERGE_GDS) --def $(@D)/raster_partition.def \
@@ -83,8 +86,8 @@ $(ECO_DIR)/final/raster_partition.gds: $(ECO_DIR)/final/raster_partition.odb flo
 	  || { tail -n 20 $(@D)/gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(@D)/gds.log
 
-# The ECO from release 1.0's routed top to its GDS
-# Every target that reads release 1.0's top needs the routed tile's views, or make rebuilds that top on the
+# The ECO from the base's routed top to its GDS
+# Every target that reads the base's top needs the routed tile's views, or make rebuilds that top on the
 # placed tile's abstract.
 .PHONY: eco
 eco:
@@ -127,32 +130,33 @@ check-flat-eco: eco
 check-views-eco: views-eco
 	$(MAKE) $(ECO_VIEWS) check-views-top
 
-# Hand-off of release 1.1: the ECO's top, and the tile as release 1.0 built it
-# Every file carries the release in its name; cells, pins and library names stay those of release 1.0.
-HANDOFF_ECO_DIR = build/handoff/release_1.1
+# Hand-off of the ECO's release: the ECO's top, and the tile as its base built it
+# Every file carries the release in its name; cells, pins and library names stay those of the base.
+ECO_RELEASE ?= 1.1
+HANDOFF_ECO_DIR = build/handoff/release_$(ECO_RELEASE)
 
 .PHONY: handoff-eco
 handoff-eco: views-eco
 	@rm -rf $(HANDOFF_ECO_DIR) && mkdir -p $(HANDOFF_ECO_DIR)/raster_tile $(HANDOFF_ECO_DIR)/raster_partition
 	@for ext in gds v spef def; do \
-	  cp build/raster_tile/final/raster_tile.$$ext $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1.$$ext; \
-	  cp $(ECO_DIR)/final/raster_partition.$$ext $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1.$$ext; \
+	  cp build/raster_tile/final/raster_tile.$$ext $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_$(ECO_RELEASE).$$ext; \
+	  cp $(ECO_DIR)/final/raster_partition.$$ext $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_$(ECO_RELEASE).$$ext; \
 	done
 	@for view in .lef _slow.lib _typical.lib _fast.lib; do \
-	  cp $(TILE_VIEWS_DIR)/raster_tile$$view $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1$$view; \
-	  cp $(ECO_VIEWS_DIR)/raster_partition$$view $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1$$view; \
+	  cp $(TILE_VIEWS_DIR)/raster_tile$$view $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_$(ECO_RELEASE)$$view; \
+	  cp $(ECO_VIEWS_DIR)/raster_partition$$view $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_$(ECO_RELEASE)$$view; \
 	done
-	@cp flow/raster_tile.pins $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_1.1.pins
-	@cp flow/raster_partition.pins $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_1.1.pins
+	@cp flow/raster_tile.pins $(HANDOFF_ECO_DIR)/raster_tile/raster_tile_$(ECO_RELEASE).pins
+	@cp flow/raster_partition.pins $(HANDOFF_ECO_DIR)/raster_partition/raster_partition_$(ECO_RELEASE).pins
 	@mkdir -p $(HANDOFF_ECO_DIR)/sdc
-	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),func,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_1.1)
-	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),shift,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_1.1)
-	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),func,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_1.1)
-	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),shift,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_1.1)
+	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),func,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_$(ECO_RELEASE))
+	@$(call handoff_sdc_eco,raster_tile,$(TILE_SDC),shift,build/raster_tile/final/raster_tile.odb,raster_tile/raster_tile_$(ECO_RELEASE))
+	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),func,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_$(ECO_RELEASE))
+	@$(call handoff_sdc_eco,raster_partition,$(TOP_SDC),shift,$(ECO_DIR)/final/raster_partition.odb,raster_partition/raster_partition_$(ECO_RELEASE))
 	@rm -rf $(HANDOFF_ECO_DIR)/sdc
 	@ls $(HANDOFF_ECO_DIR)/*
 
-# Write one level's constraints in one mode for release 1.1: $(1) level, $(2) SDC, $(3) mode, $(4) database, $(5) name
+# Write one level's constraints in one mode for the ECO's release: $(1) level, $(2) SDC, $(3) mode, $(4) database, $(5) name
 define handoff_sdc_eco
 echo "handoff-eco: $(1) constraints in the $(3) mode"; \
 DESIGN=$(1) SDC=$(2) TILE_VIEWS=$(TILE_VIEWS_DIR) PLATFORM_DIR=$(ASAP7_DIR) FLOW_THREADS=$(THREADS) CORNERS=SS \

@@ -86,7 +86,7 @@ foreach cell $eco_cells {
 puts "Cone cells [llength $eco_cells]"
 
 # Make the new registers as scan flops, clocked like their nearest sibling
-# A sibling is a register of release 1.0 that the new netlist clocks from the same source, so the new
+# A sibling is a register of the base that the new netlist clocks from the same source, so the new
 # register joins the same gate or the same ungated tree, on a leaf that drives registers alone.
 set new_registers {}
 foreach register $eco_registers {
@@ -105,7 +105,7 @@ foreach register $eco_registers {
   lappend new_registers $inst $siblings
 }
 
-# Place each new cell at the mean of the pins of release 1.0 that it reaches, through other new cells where
+# Place each new cell at the mean of the pins of the base that it reaches, through other new cells where
 # it reaches none; the placement stage then takes it to the nearest free site
 set places {}
 foreach inst $new_insts {

@@ -6,7 +6,7 @@ source flow/open_design.tcl
 # Take out the fill, which the fill stage draws again around the new cells
 remove_fillers
 
-# Fix every cell of release 1.0, and legalize the new ones alone into free sites near their first place
+# Fix every cell of the base, and legalize the new ones alone into free sites near their first place
 set file [open $::env(ECO_DIR)/cones/new_insts.txt]
 set new_names [split [string trim [read $file]] "\n"]
 close $file

@@ -15,7 +15,7 @@ proc read_extraction {} {
 }
 read_extraction
 
-# Hold every cell and net of release 1.0, so that the repair can only size the new cells and buffer new nets
+# Hold every cell and net of the base, so that the repair can only size the new cells and buffer new nets
 set file [open $::env(ECO_DIR)/cones/new_insts.txt]
 set new_names [split [string trim [read $file]] "\n"]
 close $file
@@ -40,7 +40,7 @@ foreach net [$block getNets] {
   $net setDoNotTouch 1
   lappend held_nets $net
 }
-puts "Held [dict size $statuses] cells and [llength $held_nets] nets of release 1.0"
+puts "Held [dict size $statuses] cells and [llength $held_nets] nets of the base"
 
 # Repair slew, load and fanout on the new nets, then setup and hold on the routed metal of the new paths
 # Each round places what it added among the fixed cells and routes the nets that it changed.

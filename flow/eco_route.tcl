@@ -8,7 +8,7 @@ foreach {layer share} $routing_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
-# Route the nets whose pins changed again, on new guides, around the wiring of release 1.0
+# Route the nets whose pins changed again, on new guides, around the wiring of the base
 set file [open $::env(ECO_DIR)/cones/touched_nets.txt]
 set touched [split [string trim [read $file]] "\n"]
 close $file

@@ -477,3 +477,13 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``release_1_1.rst``
+   * - check-1.1
+     - all
+     - ``make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"`` on a clean checkout of ``e9ca499`` (release 1.1), 152 minutes, exit 0
+     - +43.5
+     - 0
+     - +11.2 (FF)
+     - none
+     - 0
+     - 
+     - README

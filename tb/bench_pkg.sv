@@ -4,6 +4,7 @@ package bench_pkg;
   int unsigned failures = 0;
   longint unsigned evaluations = 0;
   int rule_evaluations [string];
+  int rule_failures [string];
 
   // Record one named check
   function automatic void check(bit ok, string rule, string detail);
@@ -14,6 +15,10 @@ package bench_pkg;
       rule_evaluations[rule] = 1;
     if (!ok) begin
       failures++;
+      if (rule_failures.exists(rule))
+        rule_failures[rule]++;
+      else
+        rule_failures[rule] = 1;
       if (failures <= 30)
         $display("BENCH FAIL %s: %s", rule, detail);
     end

@@ -417,6 +417,7 @@ module raster_partition #(
     .engine_active   (engine_active),
     .engine_error    (engine_error),
     .engine_mark     (engine_mark),
+    .drop_event      (drop_event),
     .triangles       (triangles),
     .drop_count      (drop_count),
     .fragments       (fragments),

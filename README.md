@@ -15,16 +15,23 @@ The picture is drawn by `scripts/draw_layout.py` (`make picture-eco`) from the
 routed top of release 1.1. Its 234 new cells are too few to see at this scale.
 
 This is release 1.1, from commit `27de53b`. It adds the interrupt cause
-`dropped` (bit 3 of `IRQ_ENABLE` and `IRQ_STATUS`) to release 1.0, as an ECO
-on release 1.0's routed top: the patched RTL and bench are in `eco/`, the ECO's
-stages in `flow/eco_*.tcl` (`make eco`), and its sign-off configuration is
-`signoff/raster_partition_eco.toml`. The ECO's top gave SIGNOFF PASS with
-`--release`, and its flat timing, view check, scan, reset and cell checks
-passed (`runs/release_1_1.rst`). The tile and release 1.0's top are byte for
-byte those that release 1.0's run signed off (commit `7ba0352`,
-`runs/release_first.rst`); they were not signed off again for this release,
-and `make release` was not run end to end. No target is pending. The frozen
-RTL still rebuilds release 1.0, since `make` applies the patches to a copy.
+`dropped` (bit 3 of `IRQ_ENABLE` and `IRQ_STATUS`) to release 1.0, made as an
+ECO on release 1.0's routed top, which gave SIGNOFF PASS with `--release`
+(`runs/release_1_1.rst`). The sources now hold release 1.1's RTL and bench
+themselves, and release 2.0 (the SRAM clock gates and spare cells, described
+in the plan) is in work on them.
+
+| release | commit | what | how to rebuild it |
+|---|---|---|---|
+| 1.0 | `7ba0352` | both levels from the RTL | `make signoff` on a checkout of that commit |
+| 1.1 | `27de53b` | 1.0 and the dropped-triangle interrupt, as an ECO on 1.0's routed top | `make signoff` on a checkout of that commit (it builds 1.0 and applies the ECO) |
+
+A check run of `make signoff THREADS=8 SIGNOFF_FLAGS="-j 8"` on a clean
+checkout of `e9ca499` (release 1.1 with documents only added) took 152
+minutes and exited 0: the tile, release 1.0's top and the ECO's top gave
+SIGNOFF PASS (28, 31 and 32 checks), and scan shift, the reset and cell checks
+and flat timing of both tops passed with the figures below. `make release` was
+not run for release 1.1.
 
 ## Targets and results
 
@@ -97,10 +104,8 @@ Release 1.0 closed these:
 
 ## What is open or was not checked
 
-* `make signoff` and `make release`, which now build and sign off all three
-  levels from a clean checkout, were not run end to end for release 1.1. The
-  tile's and release 1.0's top's sign-off stand from release 1.0's run, on
-  layouts that are byte for byte the same.
+* `make release` was not run end to end for release 1.1; `make signoff` was
+  (above).
 * The ECO's router took up 272 neighbouring nets of release 1.0 besides the
   346 nets that the change made, removed or reconnected. Holding the other
   wiring fixed was not tried.
@@ -142,11 +147,9 @@ Release 1.0 closed these:
 
 ## Hand-off
 
-`make handoff-eco` writes release 1.1's views to `build/handoff/release_1.1/`,
-with the release in every file name, and the integration notes say what
-changed from release 1.0. `make handoff` writes release 1.0's views of both
-levels to `build/handoff/`, and the integration notes say what each file is
-for:
+`make handoff` writes the views of both levels to `build/handoff/`, and the
+integration notes say what each file is for and what changed between
+releases:
 
 * `raster_partition/`: GDS with the tile merged in, LEF, Liberty at SS, TT and
   FF, netlist, SPEF, DEF, SDC of the functional and scan shift modes, and the
@@ -159,16 +162,14 @@ for:
 | command | what it does |
 |---|---|
 | `.ci/run` (`make ci`) | the test command: lock, design, bench, mutant and coverage checks at both levels, the tile and top flows to legalized placement, equivalence of the placed tile netlist with the RTL, the early sign-off at both levels, and the floorplan, scan, reset and cell checks |
-| `make layout` | both levels to GDS, the top on the routed tile's views (release 1.0) |
-| `make eco` | release 1.1: the patches applied to a copy, the patched top synthesized, and the ECO's stages on release 1.0's routed top to GDS, in about 3 minutes |
-| `make signoff` | every level from a clean checkout to GDS, the ECO, sign-off of the tile, release 1.0's top and the ECO's top, and the project's own checks on both tops' layouts |
-| `make release` | `make signoff` with the release bars, then the view checks, the power breakdown, both hand-offs and the pictures (about 3 hours with 8 threads) |
-| `make checks-eco`, `make check-flat-eco`, `make check-views-eco` | the project's checks, flat timing and the view check on the ECO's top |
+| `make layout` | both levels to GDS, the top on the routed tile's views |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of the tile and the top, and the project's own checks on the top's layout |
+| `make release` | `make signoff` with the release bars, then the view checks, the power breakdown, the hand-off and the pictures |
+| `make eco` | a functional ECO on a routed top, as release 1.1 was made: patches named in `ECO_PATCHES` applied to a copy, the patched top synthesized, and the ECO's stages to GDS (outside sign-off) |
 | `make check-flat` | flat timing of the partition with every tile copy, at SS and FF in both modes, with the 11 boundaries and the skew across the tiles |
 | `make check-views` | each level's Liberty views against its routed netlist and parasitics, at SS and FF |
 | `make power-breakdown` | the partition's power at TT by group, from both levels' final layouts |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF, DEF, SDC and pin order of both levels into `build/handoff/` |
-| `make handoff-eco` | the same views of release 1.1 into `build/handoff/release_1.1/` |
 | `make model` | the Murphi models of ordering and hand-over (needs the `rumur` package) |
 | `make mutant-proofs` | the equivalence proofs of mutants 5 and 11 (about 35 minutes) |
 | `make pictures` | pictures of both routed levels |
@@ -193,8 +194,7 @@ must fail. `scripts/power_breakdown.tcl` splits the power figure, and
 
 | folder | contents |
 |---|---|
-| `rtl/` | the RTL of release 1.0: `tile/`, `top/`, `common/` (wrappers) and `model/` (the SRAM's simulation model) |
-| `eco/` | release 1.1's changes to the RTL and the bench, as patches that make applies to a copy in `build/eco_source/` |
+| `rtl/` | the RTL: `tile/`, `top/`, `common/` (wrappers) and `model/` (the SRAM's simulation model) |
 | `tb/` | the self-checking testbench and the reference model |
 | `model/` | Murphi models |
 | `constraints/` | SDC of both levels, for every mode, and for the timing views |
