@@ -448,6 +448,143 @@ clock pins, which the flat timing across the tiles reads, is checked again on
 the ECO's layout. Every hand-off view is written again from the ECO's
 database, and the integration notes give the new chain lengths.
 
+Release 2.0
+-----------
+
+Release 2.0 gates the clock pins of the 48 tile-buffer SRAMs by their own
+accesses, and lays out the partition's top again with spare cells. The tile,
+the outline, the pins, their order and the SRAM placement are release 1.1's,
+so the chip keeps the partition's LEF.
+
+In release 1.1 each SRAM's read clock (``rclk``) and write clock (``wclk``) is
+tied to ``clk``. The SRAM's view charges 1.345 pJ for every transition of
+either pin, so each SRAM takes 5.38 pJ every cycle whether it is read, written
+or idle, and the 48 SRAMs take 264.6 mW of the partition's 456.3 mW.
+
+Clocking
+~~~~~~~~
+
+The SRAM wrapper ``tile_ram`` holds two instances of the clock gate wrapper,
+one ahead of ``rclk`` enabled by the read enable and one ahead of ``wclk``
+enabled by the write enable. The enables are those that the SRAM samples
+today, so a pin sees a rising edge exactly in the cycles in which the SRAM
+reads or writes. No two SRAMs share a gate. In the tile's mode the two depth
+SRAMs of a tile have equal enables, and so have the two colour SRAMs, but the
+bin engine's resolve and load walk one SRAM of a group at a time
+(``walk_sram`` is one-hot), so the enables differ in the engine's mode. The
+partition therefore has 96 gates. Each gate is placed beside its SRAM's clock
+pin, in the channel that the pair's pins face, before the clock tree is built.
+The tree stage sizes every gate to ICGx3 SLVT, the SRAM gates too, since an
+SRAM clock pin loads its gate with 25 fF.
+
+The SRAMs keep their 60 ps lead on the registers, so the hold of their inputs
+and of their read data is unchanged. The tree builder takes the lead as a
+latency request on the SRAM pin, and now meets it at the gate's clock pin,
+which therefore leads the registers by 60 ps plus the gate's delay (about
+30 ps at SS into 25 fF). The enables keep their registers and paths: a tile's
+enable leaves the tile's port register, crosses the tile's north edge and
+passes the owner select in ``buffer_select``, and the bin engine's enable
+leaves the group bus stage. No stage is added, so the tile-buffer round trip
+keeps its 8 cycles and the bin engine its fixed latency.
+
+The enable's budget at SS, from release 1.1's routed top: the worst read
+enable into an SRAM (from the group bus stage of group 1, along the band)
+met setup with 159.7 ps, and the worst write enable with 186.3 ps, against
+the SRAM's 50 ps setup. At the gate the enable loses the gate's delay, since
+the gate's clock pin leads the SRAM's, and meets the gate's latch setup in
+place of the SRAM's 50 ps. Both are about 30 ps at SS, so about 150 ps of
+setup is expected on the enables. Hold at the gate gains the same delay: the
+enable is launched 60 ps plus the gate's delay after the gate's clock, and the
+latch needs a few picoseconds, so hold there is met with over 100 ps. The
+SRAMs' own 50 ps input hold at every corner is met as before, at the SRAM pin,
+with the same lead.
+
+The gate's latch is transparent while ``clk`` is low and holds the enable
+through the high phase, so a change of the enable after the rising edge, or a
+glitch on it from the owner select, cannot cut or add a pulse on the SRAM
+clock.
+
+Test and reset
+~~~~~~~~~~~~~~
+
+The gates' test enable is ``scan_en``, as for every other gate. In scan shift
+every SRAM clock runs, as in release 1.1, and the SRAMs take whatever the
+shifting port registers present, which no test reads. In capture
+(``scan_en`` 0) each gate passes the edge that the captured enable allows, as
+in the functional mode, so the SRAMs see exactly the accesses of the capture
+cycle. The SRAMs are not on a chain and hold no reset.
+
+A core reset clears the tile's port registers and the bin engine, so both
+enables are 0 and every SRAM clock stops from the first low phase after the
+reset reaches them until the first access after the reset. The SRAM keeps
+its last read word on ``rdata`` while ``ren`` is 0, with or without a clock
+edge, so gating changes nothing that the tile or the engine reads. A read in
+the first cycle after a reset is enabled in the cycle before, through the
+latch's transparent low phase, exactly as the SRAM samples ``ren`` today. A
+register reset touches neither enable. The gate's latch powers up unknown and
+is set by the first low phase of ``clk``, which the reset's length of at least
+eight cycles covers.
+
+Power
+~~~~~
+
+A gated pin takes 2.69 pJ (two transitions) in each cycle of its access and
+nothing otherwise. In sign-off's workload (the activity that sign-off's power
+check annotates) the enables are high in these shares of the 2,911 cycles,
+equal for every tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - SRAMs
+     - read
+     - write
+     - clock pins (pJ a cycle)
+     - 24 SRAMs (mW)
+   * - depth and stencil, upper and lower
+     - 40.1%
+     - 40.1%
+     - 2.16
+     - 51.8
+   * - colour, upper and lower
+     - 2.2%
+     - 40.1%
+     - 1.14
+     - 27.3
+
+The clock pins of the 48 SRAMs therefore take 79.1 mW in place of 258.2 mW.
+The rest of the SRAMs' view power, their data pins and leakage, is 6.4 mW and
+does not change, so the SRAM views take 85.5 mW. The 96 gates add about 0.5 mW
+(1.5 pJ a cycle at each gate's clock pin), while the tree's leaf buffers now
+drive a gate's 2.4 fF in place of an SRAM's 25 fF. With the top's cells at
+10.9 mW, the tiles at 123.1 mW and the specification's 1.2 mW for each SRAM
+(57.6 mW), the partition is expected at 277.6 mW. The sign-off goal on
+``power_mw`` is 285 mW, the expected figure with 7 mW for the new top's
+tree, gates and repair buffers, which is two thirds of the top's own cells.
+
+Spare cells
+~~~~~~~~~~~
+
+The top's band gets one set of spare cells every 90 um, one above each tile,
+twelve in all, so that a later change that needs a few gates can be made in
+metal. A set holds two scan flops (SDFHx1), a NAND2, a NOR2, an AOI22 and an
+OAI22 (each x1), two inverters and two buffers, all RVT, with two tie-low
+cells that hold every input at 0, the flops' clocks too. The sets are placed after global placement
+and scan stitching, at the middle of the band's height above each tile's
+centre, and legalized with the tree stage's placement. Every spare gate and
+tie net is marked do-not-touch, so that no repair sizes, buffers or removes
+them. The flops stay free of that mark, since the tree builder stops on a
+marked flop; their clocks are tied, so the tree never reaches them, and they
+are on no scan chain. The scan trace counts them apart from the chains, and
+the cell check counts every set in the final layout. A set takes 1.52 um2, so
+the twelve take 18.2 um2, 0.3% of the top's cell area.
+
+The spare cells are not in the RTL or in the synthesized netlist. Their outputs
+drive nothing, so sign-off's equivalence of the final netlist with the
+synthesized one and with the RTL sees no difference at any output, and
+coverage and mutants, which run on the RTL, do not see them.
+
 RTL freeze
 ----------
 
