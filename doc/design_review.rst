@@ -205,3 +205,64 @@ open.
      - low
      - The specification now gives the second edge, as release 1.0 behaves, and the bench checks it, with a looser check at the first edge.
      - ``test=framing,irq_drop``
+
+Review of release 2.0
+---------------------
+
+Before the RTL change, the release 2.0 section of the plan was reviewed from
+the requirements, the plan and the interface specification alone, with the
+cases that the release names: a bin engine clear, load and resolve through the
+gated clocks, a read in the first cycle after each reset, scan shift into
+capture, hold and glitches at the gates' enables, and the skew across the
+tiles and the register clock's lockup latch after the top's tree is built
+again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - The lockup latch on the register clock's chain passed sign-off's port skew check by 6.1 ps at FF, and its arm does not follow the register clock's root delay. A rebuilt tree whose register clock lands 7 ps earlier, still within the root delay's 10 ps window, fails the check.
+     - high
+     - The tree stage reports the latch against the register clock's mean at SS and FF, and the arm, the root delay and the tile pin evening run again on the new top. The run record gives the latch's port skew before and after.
+     - sign-off ``clocks`` (port skew of ``reg_clk``), ``make check-flat``
+   * - 28
+     - The gates' power was given as 1.5 pJ a cycle each, which is 144 mW for 96 gates, not 0.5 mW, and the goal's allowance counted the gates again.
+     - medium
+     - The unit is fJ: about 0.7 fJ a transition at each gate's clock pin, 0.14 mW for 96 gates. The expected figure is 277.2 mW with the gates counted once, and the goal of 285 mW allows 7.8 mW for the new top's cells.
+     - sign-off ``power`` and the goal on ``power_mw``, ``make power-breakdown``
+   * - 29
+     - The plan did not say whether the 60 ps lead is held at the SRAM pin or at the gate's clock pin. At the gate, the SRAM pin would lead by only 30 ps at SS, and its inputs would lose 30 ps of hold.
+     - medium
+     - The lead is asked for at the SRAM pin and built through the gate, and the tree stage reports the SRAM pins' lead at SS and FF.
+     - tree stage report (``SRAM clock at SS``, ``at FF``), sign-off ``slack`` (hold at the SRAM inputs)
+   * - 30
+     - With the SRAM keeping ``rdata`` while ``ren`` is 0, a mutant that enables a gate always, or enables the write gate on a read, gives release 1.1's behaviour at every port, so no run of the bench can catch it.
+     - medium
+     - A monitor bound into every SRAM wrapper counts each clock pin's edges against the accesses of each cycle, and fails on the ungated clock. Such mutants are listed where sign-off draws them.
+     - ``make check-sram-gates`` (runs ``workload``, ``bin``, ``core_reset``, ``reg_reset``), ``make check-sram-gates-ungated``
+   * - 31
+     - The release 1.1 ECO sweeps every gate that is left driving nothing, and every spare drives nothing, so the next ECO could remove the spares before any change uses them. The spare flops carried no do-not-touch mark.
+     - medium
+     - The spare flops are marked once the tree is built, the ECO's sweep skips marked cells and spares, and its repair restores every mark that it lifts.
+     - cell check (``make checks``, spare sets), ``make check-cells-spare-removed``
+   * - 32
+     - The requirements ask that every cell serves the function, and the 168 spare cells drive nothing.
+     - medium
+     - No change. The release asks for spare cells so that a later change can be made in metal, which release 1.1 could not be. Their count, place and cost (18.2 um2) are given in the plan and the integration notes.
+     - cell check
+   * - 33
+     - Scan cannot observe a stuck-at fault on a gate's enable or output, since the gates clock only the SRAMs, which are on no chain.
+     - low
+     - No observe flops are added. The faults are listed as untestable by scan in the plan and the integration notes, and the gating is covered functionally.
+     - ``make check-sram-gates``
+   * - 34
+     - The plan gave the tile-buffer round trip as 8 cycles, where its budget table gives 7 of the 8 allowed.
+     - low
+     - Corrected to 7 cycles of 8.
+     - ``test=hazard``, ``test=throughput``

@@ -477,15 +477,16 @@ pin, in the channel that the pair's pins face, before the clock tree is built.
 The tree stage sizes every gate to ICGx3 SLVT, the SRAM gates too, since an
 SRAM clock pin loads its gate with 25 fF.
 
-The SRAMs keep their 60 ps lead on the registers, so the hold of their inputs
-and of their read data is unchanged. The tree builder takes the lead as a
-latency request on the SRAM pin, and now meets it at the gate's clock pin,
-which therefore leads the registers by 60 ps plus the gate's delay (about
-30 ps at SS into 25 fF). The enables keep their registers and paths: a tile's
+The SRAM clock pins keep their 60 ps lead on the registers, so the hold of
+their inputs and of their read data is unchanged. The lead is asked for at the
+SRAM pin, as a latency request that the tree builder builds as skew through
+the gate, so the gate's clock pin leads the registers by 60 ps plus the gate's
+delay (about 30 ps at SS into 25 fF). The tree stage reports the SRAM pins'
+lead at SS and FF. The enables keep their registers and paths: a tile's
 enable leaves the tile's port register, crosses the tile's north edge and
 passes the owner select in ``buffer_select``, and the bin engine's enable
 leaves the group bus stage. No stage is added, so the tile-buffer round trip
-keeps its 8 cycles and the bin engine its fixed latency.
+keeps its 7 cycles of the 8 allowed, and the bin engine its fixed latency.
 
 The enable's budget at SS, from release 1.1's routed top: the worst read
 enable into an SRAM (from the group bus stage of group 1, along the band)
@@ -495,9 +496,10 @@ the gate's clock pin leads the SRAM's, and meets the gate's latch setup in
 place of the SRAM's 50 ps. Both are about 30 ps at SS, so about 150 ps of
 setup is expected on the enables. Hold at the gate gains the same delay: the
 enable is launched 60 ps plus the gate's delay after the gate's clock, and the
-latch needs a few picoseconds, so hold there is met with over 100 ps. The
-SRAMs' own 50 ps input hold at every corner is met as before, at the SRAM pin,
-with the same lead.
+latch needs a few picoseconds, so hold there is met with about 100 ps at SS
+and about 40 ps at FF, where the tree's delays are about half. The SRAMs' own
+50 ps input hold at every corner is met as before, at the SRAM pin, with the
+same lead.
 
 The gate's latch is transparent while ``clk`` is low and holds the enable
 through the high phase, so a change of the enable after the rising edge, or a
@@ -514,16 +516,23 @@ shifting port registers present, which no test reads. In capture
 in the functional mode, so the SRAMs see exactly the accesses of the capture
 cycle. The SRAMs are not on a chain and hold no reset.
 
-A core reset clears the tile's port registers and the bin engine, so both
-enables are 0 and every SRAM clock stops from the first low phase after the
+A core reset clears the tile's port registers and the bin engine through the
+pipelined reset tree, so both enables are 0 and every SRAM clock stops from the first low phase after the
 reset reaches them until the first access after the reset. The SRAM keeps
 its last read word on ``rdata`` while ``ren`` is 0, with or without a clock
 edge, so gating changes nothing that the tile or the engine reads. A read in
 the first cycle after a reset is enabled in the cycle before, through the
-latch's transparent low phase, exactly as the SRAM samples ``ren`` today. A
-register reset touches neither enable. The gate's latch powers up unknown and
-is set by the first low phase of ``clk``, which the reset's length of at least
-eight cycles covers.
+latch's transparent low phase, exactly as the SRAM samples ``ren`` today. A register reset touches neither enable. The gate's latch powers up unknown,
+and holds an unknown enable until the reset tree clears the port registers,
+which the reset's length of at least eight cycles covers. The words that such
+an edge can write are unknown until a clear or a load anyway.
+
+Scan does not observe the gates. Their clocks feed only the SRAMs, which are on
+no chain, so a stuck-at fault on a gate's enable or output is untestable by
+the scan patterns, as the SRAMs' own inputs are. The gating is covered by a
+functional check instead: a monitor bound into every SRAM wrapper counts each
+clock pin's edges against the accesses of each cycle, in the bench's workload,
+bin engine and reset runs (``make check-sram-gates``).
 
 Power
 ~~~~~
@@ -555,13 +564,14 @@ equal for every tile:
 
 The clock pins of the 48 SRAMs therefore take 79.1 mW in place of 258.2 mW.
 The rest of the SRAMs' view power, their data pins and leakage, is 6.4 mW and
-does not change, so the SRAM views take 85.5 mW. The 96 gates add about 0.5 mW
-(1.5 pJ a cycle at each gate's clock pin), while the tree's leaf buffers now
-drive a gate's 2.4 fF in place of an SRAM's 25 fF. With the top's cells at
-10.9 mW, the tiles at 123.1 mW and the specification's 1.2 mW for each SRAM
-(57.6 mW), the partition is expected at 277.6 mW. The sign-off goal on
-``power_mw`` is 285 mW, the expected figure with 7 mW for the new top's
-tree, gates and repair buffers, which is two thirds of the top's own cells.
+does not change, so the SRAM views take 85.5 mW. Each gate's clock pin takes
+about 0.7 fJ a transition at TT, so the 96 gates take about 0.14 mW, while the
+tree's leaf buffers now drive a gate's 2.4 fF in place of an SRAM's 25 fF.
+With the top's cells at 10.9 mW, the tiles at 123.1 mW and the specification's
+1.2 mW for each SRAM (57.6 mW), the partition is expected at 277.2 mW. The
+sign-off goal on ``power_mw`` is 285 mW: the expected figure with 7.8 mW, about
+70% of the top's own cells, for a top that is placed, clocked and repaired
+again.
 
 Spare cells
 ~~~~~~~~~~~
@@ -574,9 +584,10 @@ cells that hold every input at 0, the flops' clocks too. The sets are placed aft
 and scan stitching, at the middle of the band's height above each tile's
 centre, and legalized with the tree stage's placement. Every spare gate and
 tie net is marked do-not-touch, so that no repair sizes, buffers or removes
-them. The flops stay free of that mark, since the tree builder stops on a
-marked flop; their clocks are tied, so the tree never reaches them, and they
-are on no scan chain. The scan trace counts them apart from the chains, and
+them. The flops get the mark once the tree is built, since the tree builder
+stops on a marked flop; their clocks are tied, so the tree never reaches them,
+and they are on no scan chain. The ECO stages never sweep a marked cell or a
+spare, and restore every mark after their repair. The scan trace counts them apart from the chains, and
 the cell check counts every set in the final layout. A set takes 1.52 um2, so
 the twelve take 18.2 um2, 0.3% of the top's cell area.
 
