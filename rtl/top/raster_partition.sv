@@ -275,14 +275,15 @@ module raster_partition #(
     // Tile buffer SRAMs: depth upper, depth lower, colour upper, colour lower
     for (genvar s = 0; s < 4; s++) begin : gen_ram
       tile_ram u_tile_ram (
-        .clk   (clk),
-        .ren   (ram_ren[s]),
-        .raddr (ram_raddr),
-        .rdata (ram_rdata[64*s +: 64]),
-        .wen   (ram_wen[s]),
-        .waddr (ram_waddr),
-        .wdata (ram_wdata[64*s +: 64]),
-        .wbe   (ram_wbe[8*s +: 8])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .ren     (ram_ren[s]),
+        .raddr   (ram_raddr),
+        .rdata   (ram_rdata[64*s +: 64]),
+        .wen     (ram_wen[s]),
+        .waddr   (ram_waddr),
+        .wdata   (ram_wdata[64*s +: 64]),
+        .wbe     (ram_wbe[8*s +: 8])
       );
     end
   end
