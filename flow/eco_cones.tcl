@@ -225,7 +225,8 @@ while {[llength $work]} {
   if {$loads > 0 || [llength [$net getBTerms]] > 0} { continue }
   if {$driver ne ""} {
     set master_name [[$driver getMaster] getName]
-    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master_name] || [$driver isBlock]} { continue }
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} $master_name] || [$driver isBlock] || [$driver isDoNotTouch]} { continue }
+    if {[info exists spare_pattern] && [regexp $spare_pattern [$driver getName]]} { continue }
     foreach iterm [$driver getITerms] {
       set input_net [$iterm getNet]
       if {$input_net ne "NULL" && ![$iterm isOutputSignal] && ![$iterm isSpecial]} {

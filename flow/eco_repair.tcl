@@ -30,7 +30,7 @@ foreach inst $new_insts {
 set statuses {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] >= 0} { continue }
-  dict set statuses $inst [$inst getPlacementStatus]
+  dict set statuses $inst [list [$inst getPlacementStatus] [$inst isDoNotTouch]]
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   $inst setDoNotTouch 1
 }
@@ -81,8 +81,8 @@ repair_round timing {
 puts "Repair buffers [expr {[llength [$block getInsts]] - $before}]"
 foreach net $held_nets { $net setDoNotTouch 0 }
 dict for {inst status} $statuses {
-  $inst setDoNotTouch 0
-  $inst setPlacementStatus $status
+  $inst setDoNotTouch [lindex $status 1]
+  $inst setPlacementStatus [lindex $status 0]
 }
 
 # Check the routing that the repair left

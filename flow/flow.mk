@@ -40,7 +40,7 @@ droute_tile_scripts = flow/droute.tcl
 eco_tile_scripts = flow/eco.tcl flow/report_tools.tcl $(ROUTED_REPAIR)
 fill_tile_scripts = flow/fill.tcl
 final_tile_scripts = flow/final.tcl flow/report_tools.tcl
-cts_top_scripts = flow/top_cts.tcl flow/report_tools.tcl flow/clock_tools.tcl
+cts_top_scripts = flow/top_cts.tcl flow/report_tools.tcl flow/clock_tools.tcl flow/spares.tcl
 groute_top_scripts = flow/groute.tcl flow/report_tools.tcl
 droute_top_scripts = flow/droute.tcl
 eco_top_scripts = flow/eco.tcl flow/report_tools.tcl $(ROUTED_REPAIR)
@@ -67,7 +67,7 @@ build/%: export CORNERS = SS
 $(foreach stage,$(ROUTE_STAGES),build/raster_tile/$(stage)/% build/raster_partition/$(stage)/%): export CORNERS = SS FF
 
 # Lines of a stage's log that make prints
-STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote|Slack at|TNS |Clock .* at|Tile clock|Register clock|Hold buffers|Router violations|Overflow|SRAM clock)
+STAGE_SUMMARY = ^(Cell area|Core |Die |Tile order|Top cells|Removed|Placed |Swapped|Joined|Chain|VDD:|VSS:|worst slack|tns |Cells |Wrote|Slack at|TNS |Clock .* at|Tile clock|Register clock|Hold buffers|Router violations|Overflow|SRAM clock|Spare cells)
 
 # Inputs of every stage of a level
 FLOW_COMMON = flow/open_design.tcl flow/settings_asap7.tcl

@@ -87,9 +87,12 @@ set gated_port_clock_lead 30
 # reg_clk but not speed it up
 set register_clock_tolerance 10
 
-# Keep each leaf cluster within 20 um: without a bound, leaves among the SRAMs spanned 60 um, and
-# their farthest registers missed the clock slew limit at TT
-set clock_cluster_diameter 20
+# Keep each leaf cluster within 40 um: without a bound, leaves among the SRAMs spanned 60 um, and their
+# farthest registers missed the clock slew limit at TT. With the SRAM gates of release 2.0 and a bound of
+# 20 um, the builder's trunk reached the far tiles through two more levels, and the tile pins came 40 ps
+# later than in release 1.1.
+set clock_cluster_diameter 40
+set clock_tree_options {}
 
 # Repair after the trees and after global routing
 set setup_margin 10
@@ -114,3 +117,19 @@ set eco_hold_margin 5
 # the latest pin at its fastest gets a buffer of its own ahead of it
 set tile_clock_delay_buffer BUFx2_ASAP7_75t_R
 set tile_clock_tolerance 2.0
+
+# Spare cells: one set above each tile, in the middle of the band
+set spare_cells {
+  flop_0 SDFHx1_ASAP7_75t_R
+  flop_1 SDFHx1_ASAP7_75t_R
+  nand NAND2x1_ASAP7_75t_R
+  nor NOR2x1_ASAP7_75t_R
+  aoi AOI22x1_ASAP7_75t_R
+  oai OAI22x1_ASAP7_75t_R
+  inverter_0 INVx1_ASAP7_75t_R
+  inverter_1 INVx1_ASAP7_75t_R
+  buffer_0 BUFx2_ASAP7_75t_R
+  buffer_1 BUFx2_ASAP7_75t_R
+}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pattern {^spare_[0-9]+_}

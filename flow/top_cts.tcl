@@ -3,12 +3,44 @@
 source flow/open_design.tcl
 source flow/report_tools.tcl
 source flow/clock_tools.tcl
+source flow/spares.tcl
 
 # Split the clock gates whose registers spread along the band, then size every gate up, as in the tile
 split_clock_gates clk $clock_gate_span
 size_clock_gates $clock_gate_cell
 
-# Ask for the SRAMs' clock pins ahead of the registers, which the tree builds as skew on purpose
+# Move each SRAM clock gate beside the clock pin that it drives, on the channel side of its SRAM
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved_gates 0
+foreach sram [$block getInsts] {
+  if {[[$sram getMaster] getName] ne $sram_master} { continue }
+  set sram_box [$sram getBBox]
+  foreach pin {rclk wclk} {
+    set iterm [$sram findITerm $pin]
+    set gate [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "SRAM pin [$sram getName]/$pin has no clock gate of its own"
+    }
+    set pin_box [$iterm getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set halo [expr {int($macro_halo * $dbu)}]
+    if {[$pin_box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xMax]} {
+      set x [expr {[$sram_box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+      set x [expr {[$sram_box xMax] + $halo}]
+    }
+    $gate setLocation $x $pin_y
+    incr moved_gates
+  }
+}
+puts "SRAM clock gates placed beside their pins: $moved_gates"
+
+# Add the spare cells, and legalize with the moved gates
+place_spare_cells
+detailed_placement
+
+# Ask for the SRAMs' clock pins ahead of the registers, which the tree builds as skew on purpose, through
+# each pin's own gate
 # Their inputs need 50 ps of hold at every corner, which an early SRAM clock meets with few hold buffers,
 # while the read data then leaves early and needs hold buffers of its own: the lead balances the two.
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_master"] \
@@ -49,7 +81,7 @@ $register_lockup_clock disconnect
 # clock pins, balanced against the tiles' insertion delay from their views, and reg_clk from the west
 # edge, which the builder balances against clk
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $kit_clock_buffers -max_skew $clock_max_skew \
-  -sink_clustering_max_diameter $clock_cluster_diameter -latency_as_skew
+  -sink_clustering_max_diameter $clock_cluster_diameter -latency_as_skew {*}$clock_tree_options
 unset_clock_latency $sram_clock_pins
 unset_clock_latency $gated_port_clock_pins
 
@@ -92,6 +124,11 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+
+# Mark the spare flops too, now that the tree is built
+foreach inst [$block getInsts] {
+  if {[regexp $spare_pattern [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 write_db $stage_dir/$design.odb
 
