@@ -35,9 +35,19 @@ foreach sram [$block getInsts] {
 }
 puts "SRAM clock gates placed beside their pins: $moved_gates"
 
-# Add the spare cells, and legalize with the moved gates
+# Put the register clock's lockup latch back beside its scan output pin, where its arm runs
+# Placement had moved it 15 um down the east strip, and the arm along that row took 70 ps longer once
+# routed, so that the latch came 146 ps after the register clock's mean at FF.
+set register_lockup [$block findInst scan_lockup_$register_lockup_chain]
+set pin_box [[lindex [[$block findBTerm scan_out\[$register_lockup_chain\]] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$register_lockup setLocation [lindex [$register_lockup getLocation] 0] \
+  [expr {min([$pin_box yMin], [$core yMax] - [[$register_lockup getMaster] getHeight])}]
+
+# Add the spare cells, and legalize with the moved gates and the latch
 place_spare_cells
 detailed_placement
+puts [format "Register clock lockup latch at y = %.2f um" [expr {double([[$register_lockup getBBox] yMin]) / $dbu}]]
 
 # Ask for the SRAMs' clock pins ahead of the registers, which the tree builds as skew on purpose, through
 # each pin's own gate
@@ -73,7 +83,6 @@ set_clock_latency -$gated_port_clock_lead $gated_port_clock_pins
 # Take the register clock's lockup latch off its clock until the trees are built
 # The register clock's chain ends on a latch beside scan_out[23] at the east edge, 650 um beyond its other
 # registers, and the builder balanced all of them against that one sink.
-set register_lockup [[ord::get_db_block] findInst scan_lockup_$register_lockup_chain]
 set register_lockup_clock [$register_lockup findITerm CLK]
 $register_lockup_clock disconnect
 
