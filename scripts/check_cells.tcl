@@ -94,6 +94,47 @@ if {$design eq "raster_partition"} {
     [format "%.1f%% (%d SLVT of %d cells, %d tiles and the top)" $all_share $all_slvt $all_cells $tiles]
 }
 
+# Check the spare cells: one complete set above each tile, every input tied low, every output open
+if {[info exists spare_pattern]} {
+  set roles [dict create]
+  foreach {role master_name} $spare_cells { dict set roles $role $master_name }
+  set sets [dict create]
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![regexp "${spare_pattern}(.*)\$" [$inst getName] -> role]} { continue }
+    regexp {^spare_([0-9]+)_} [$inst getName] -> index
+    set master_name [[$inst getMaster] getName]
+    if {[string match tie_* $role]} {
+      if {$master_name ne $spare_tie_cell} { lappend faults "[$inst getName] is $master_name" }
+      continue
+    }
+    if {![dict exists $roles $role] || [dict get $roles $role] ne $master_name} {
+      lappend faults "[$inst getName] is $master_name"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} { continue }
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $spare_tie_cell} {
+          lappend faults "[$inst getName]/[$mterm getName] not tied"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "[$inst getName]/[$mterm getName] drives a load"
+      }
+    }
+    dict lappend sets $index $role
+  }
+  set complete 0
+  dict for {index found} $sets {
+    if {[lsort $found] eq [lsort [dict keys $roles]]} { incr complete } else { lappend faults "set $index incomplete" }
+  }
+  item "spare cell sets, one above each tile" [expr {$complete == $tiles && $tiles > 0}] "$complete complete sets for $tiles tiles"
+  item "spare cells tied and unloaded" [expr {$faults eq ""}] "[llength $faults] faults [lrange $faults 0 3]"
+}
+
 # Write the counts for the level above
 set file [open $out_dir/cells.txt w]
 puts $file "cells $cells slvt $slvt cell_area [format %.2f $cell_area] hold_cells $hold_cells hold_area [format %.2f $hold_area]"

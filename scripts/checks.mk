@@ -1,15 +1,16 @@
-# Project checks: scan chains, reset, threshold voltages and hold buffers
+# Project checks: scan chains, reset, threshold voltages, hold buffers, spare cells and SRAM clock gates
 
 # Layout stage whose netlists and DEFs the checks read, and the tile view that reads the top's
 CHECK_STAGE ?= legalize
 CHECK_TILE_LEF = $(if $(TILE_VIEWS),$(TILE_VIEWS),$(TILE_ABSTRACT))/raster_tile.lef
 
-.PHONY: checks checks-must-fail check-cells check-scan-chain-cut check-cells-slvt-heavy check-cells-hold-heavy
+.PHONY: checks checks-must-fail check-cells check-scan-chain-cut check-cells-slvt-heavy check-cells-hold-heavy \
+  check-cells-spare-removed
 
 # Run every check, and every case on which a check must fail
-checks: check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-reset-layout check-cells
+checks: check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-reset-layout check-cells check-sram-gates
 checks-must-fail: check-scan-chain-cut check-scan-chain-long check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing \
-  check-cells-slvt-heavy check-cells-hold-heavy
+  check-cells-slvt-heavy check-cells-hold-heavy check-cells-spare-removed check-sram-gates-ungated
 
 # Kit cell models for every threshold voltage
 # The kit's models name RVT cells only. LVT and SLVT cells have the same functions, so each model is copied
@@ -24,7 +25,7 @@ $(SIM_CELL_MODELS): $(ASAP7_CELL_VERILOG)
 	done > $@
 
 # Trace each level's chains for the shift simulation
-CHAIN_LINES = ^(chain|Scan|Read)
+CHAIN_LINES = ^(chain|Scan|Spare|Read)
 $(SCAN_CHAINS_TILE): scripts/scan_chains.tcl flow/settings_raster_tile.tcl build/raster_tile/$(CHECK_STAGE)/raster_tile.odb
 	@mkdir -p $(@D)
 	@echo "scan chains: tracing build/raster_tile/$(CHECK_STAGE)/raster_tile.v, log in $(@D)/chains.log"
@@ -93,3 +94,22 @@ check-cells-slvt-heavy check-cells-hold-heavy: build/raster_tile/legalize/raster
 	@grep -E '$(CELL_LINES)' build/raster_tile/checks/$@/cells.log
 	@grep -q "$(CASE_MISS)" build/raster_tile/checks/$@/cells.log
 	@echo "$@: the cell check failed, as it must"
+
+# Show that the cell check fails on a partition with one spare cell removed
+check-cells-spare-removed: check-cells
+	@mkdir -p $(TOP_CHECK_DIR)/spare_removed
+	@DEF=$(TOP_LAYOUT_DIR)/raster_partition.def BAD_DEF=$(TOP_CHECK_DIR)/spare_removed/raster_partition.def \
+	  TILE_LEF=$(CHECK_TILE_LEF) PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) tests/cases/spares_removed.tcl > $(TOP_CHECK_DIR)/spare_removed/case.log 2>&1
+	@! DESIGN=raster_partition DEF=$(TOP_CHECK_DIR)/spare_removed/raster_partition.def OUT_DIR=$(TOP_CHECK_DIR)/spare_removed \
+	  TILE_LEF=$(CHECK_TILE_LEF) TILE_CELLS=build/raster_tile/checks/cells.txt PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) scripts/check_cells.tcl > $(TOP_CHECK_DIR)/spare_removed/cells.log 2>&1
+	@grep -E '$(CELL_LINES)' $(TOP_CHECK_DIR)/spare_removed/cells.log
+	@grep -q "MISS spare cell sets" $(TOP_CHECK_DIR)/spare_removed/cells.log
+	@echo "$@: the cell check failed, as it must"
+
+# Write the spare cells of the final layout into the integration notes' table
+.PHONY: spare-list
+spare-list: $(TOP_LAYOUT_DIR)/raster_partition.odb
+	@DEF=$(TOP_LAYOUT_DIR)/raster_partition.def TILE_LEF=$(CHECK_TILE_LEF) TABLE=doc/spare_cells.rst \
+	  PLATFORM_DIR=$(ASAP7_DIR) $(CHECK_RUN) scripts/list_spares.tcl | grep "^Spare cell table"

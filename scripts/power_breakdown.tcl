@@ -187,6 +187,8 @@ foreach inst [get_cells -hierarchical *] {
     dict set copies $copy [expr {([dict exists $copies $copy] ? [dict get $copies $copy] : 0.0) + [lindex $power 3]}]
   } elseif {[get_property $inst ref_name] eq $sram_cell} {
     add sram $power
+  } elseif {[regexp {u_tile_ram[./]u_(read|write)_gate} $name]} {
+    add "sram gates" $power
   } else {
     add "top $kind" $power
   }
@@ -194,13 +196,27 @@ foreach inst [get_cells -hierarchical *] {
 if {[dict size $copies] != $tile_count} { error "power breakdown: cells found in [dict size $copies] tile copies" }
 puts "power breakdown: $viewless instances without a Liberty cell (taps) left out"
 
-# Show the SRAMs' clock activity, on which their internal power rests
-set sram_clock [lindex [get_pins -hierarchical */rclk] 0]
-set sram_activity [dict get $top_activity [string map {\\ {} / .} [get_full_name $sram_clock]]]
+# Show the SRAMs' clock activity, on which their internal power rests, and the enables' duty
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_cell"]]
+set transitions 0.0
+set duty [dict create ren_in 0.0 wen_in 0.0]
+foreach pin $sram_pins {
+  set key [string map {\\ {} / .} [get_full_name $pin]]
+  set port [get_property $pin name]
+  if {![dict exists $top_activity $key]} continue
+  if {$port in {rclk wclk}} {
+    set transitions [expr {$transitions + [lindex [dict get $top_activity $key] 0]}]
+  } elseif {[dict exists $duty $port]} {
+    dict set duty $port [expr {[dict get $duty $port] + [lindex [dict get $top_activity $key] 1]}]
+  }
+}
 lassign [dict get $groups sram] sram_count sram_internal
-set sram_energy_pj [expr {$sram_internal / $sram_count / (2.0 * [lindex $sram_activity 0]) * 1e12}]
-puts [format "power breakdown: SRAM clock %s toggles %.3g times a second, internal energy %.3f pJ a transition of rclk or wclk" \
-  [get_full_name $sram_clock] [lindex $sram_activity 0] $sram_energy_pj]
+if {$transitions <= 0} { error "power breakdown: no activity on the SRAMs' clock pins" }
+set sram_energy_pj [expr {$sram_internal / $transitions * 1e12}]
+puts [format "power breakdown: SRAM clock pins toggle %.4g times a second in all, internal energy %.3f pJ a transition" \
+  $transitions $sram_energy_pj]
+puts [format "power breakdown: SRAM enables high in %.1f%% (read) and %.1f%% (write) of the time, mean of %d SRAMs" \
+  [expr {100.0 * [dict get $duty ren_in] / $sram_count}] [expr {100.0 * [dict get $duty wen_in] / $sram_count}] $sram_count]
 
 # Sum a list of groups: count, internal, switching, leakage, total in W
 proc group_sum {names} {
@@ -227,6 +243,7 @@ set rows {
   {tile registers} "tiles, registers"         "tile run"
   {tile logic}     "tiles, logic"             "tile run"
   sram             "SRAMs, Liberty view"      "partition run"
+  {sram gates}     "SRAM clock gates"         "partition run"
   {top clock}      "top, clock network"       "partition run"
   {top registers}  "top, registers"           "partition run"
   {top logic}      "top, logic"               "partition run"

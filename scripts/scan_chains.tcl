@@ -177,16 +177,27 @@ foreach in_port $chain_ports {
   }
 }
 
-# Check that every scan flop of this level lies on exactly one chain
+# Check that every scan flop of this level lies on exactly one chain, and every spare flop on none
 set scan_flops 0
+set spare_flops 0
 set missed {}
+set chained_spares {}
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} { continue }
+  if {[info exists spare_pattern] && [regexp $spare_pattern [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $visited [$inst getName]]} { lappend chained_spares [$inst getName] }
+    continue
+  }
   incr scan_flops
   if {![dict exists $visited [$inst getName]]} { lappend missed [$inst getName] }
 }
 puts "Scan flops of $design: $scan_flops, [llength $missed] on no chain [lrange $missed 0 4]"
 if {$missed ne "" || $scan_flops == 0} { incr failures }
+if {[info exists spare_pattern]} {
+  puts "Spare flops of $design: $spare_flops, [llength $chained_spares] on a chain [lrange $chained_spares 0 4]"
+  if {$chained_spares ne ""} { incr failures }
+}
 
 # Write the chains for the shift simulation
 set file [open $out_dir/chains.txt w]
