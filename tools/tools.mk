@@ -186,7 +186,7 @@ SIM_FOUR_STATE   = $(SIMULATE) sim -nospecify --seed 1
 SIM_COMPILED     = $(SIMULATE) verilate --binary --timing -j $(CHECK_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
 .PHONY: check-scan-tile check-scan-top check-reset-rtl check-reset-netlist check-reset-layout
-.PHONY: check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing
+.PHONY: check-scan-gate-disabled check-scan-enable-at-speed check-reset-missing check-sram-gates check-sram-gates-ungated
 
 # Run the four-state simulator on a bench, which passes on exit 0 and its own PASS line: $(1) log, $(2) arguments
 define four_state_run
@@ -263,3 +263,38 @@ check-reset-missing: $(SIM_CELL_MODELS)
 	@grep -h "ERROR" $(TOP_CHECK_DIR)/reset_missing.log | head -n 3
 	@grep -q "cfg_awready is x" $(TOP_CHECK_DIR)/reset_missing.log
 	@echo "$@: the reset check failed, as it must"
+
+# Count every SRAM's clock edges against its accesses, in the bench's runs that clear, draw, resolve, load
+# and reset, with scripts/sram_gate_monitor.sv bound into each SRAM wrapper: $(1) folder, $(2) runs, $(3) options
+BENCH_SOURCES = tb/bench_pkg.sv tb/raster_model.sv tb/raster_bench_if.sv tb/l2_memory.sv tb/cfg_master.sv \
+  tb/raster_partition_tb.sv
+
+define sram_gate_sim
+	@rm -rf $(1) && mkdir -p $(1)
+	@echo "$@: compiling the bench with the monitor, log in $(1)/build.log"
+	@start=$$(date +%s); \
+	  $(SIM_COMPILED) --top-module raster_partition_tb -Mdir $(1) -DFUNCTIONAL -DUNIT_DELAY= $(3) -Itb \
+	    $(SIM_CELL_MODELS) $(SIM_SRAM_MODEL) $(TOP_RTL_CHECKED) scripts/sram_gate_monitor.sv $(BENCH_SOURCES) \
+	    > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }; \
+	  echo "$@: compiled in $$(( $$(date +%s) - start )) s"
+	@status=0; \
+	  for run in $(2); do \
+	    $(1)/Vraster_partition_tb +test=$$run +verilator+seed+1 > $(1)/$$run.log 2>&1 || status=1; \
+	    grep -h "^sram gates" $(1)/$$run.log | head -n 5 | sed "s/^/$$run: /"; \
+	    grep -q "^sram gates: PASS" $(1)/$$run.log || status=1; \
+	  done; \
+	  exit $$status
+endef
+
+check-sram-gates: $(SIM_CELL_MODELS)
+	$(call sram_gate_sim,$(TOP_CHECK_DIR)/sram_gates,workload bin core_reset reg_reset,)
+
+# Show that the count fails on the ungated clock of release 1.1
+check-sram-gates-ungated: $(SIM_CELL_MODELS)
+	@! $(MAKE) --no-print-directory check-sram-gates-case
+	@grep -q "^sram gates: FAIL" $(TOP_CHECK_DIR)/sram_gates_ungated/workload.log
+	@echo "$@: the SRAM gate count failed, as it must"
+
+.PHONY: check-sram-gates-case
+check-sram-gates-case:
+	$(call sram_gate_sim,$(TOP_CHECK_DIR)/sram_gates_ungated,workload,-DSRAM_GATE_CASE_UNGATED)
