@@ -128,3 +128,9 @@ reason = "a response fails a command when it is neither OKAY nor EXOKAY, which b
 what = "unread_input"
 names = ["l2_rlast"]
 reason = "every read burst is eight beats long, and the bin engine counts them itself"
+
+# Power of release 2.0, with every SRAM clock pin gated by its own access: 277.2 mW expected at TT on the
+# workload, with room for a top placed, clocked and repaired again
+[[goal]]
+figure = "power_mw"
+max = 285
