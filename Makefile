@@ -28,7 +28,7 @@ help:
 	@echo "make signoff     every level from a clean checkout, then sign-off and the project's own checks"
 	@echo "make release     make signoff with the release bars, the view checks, the power breakdown and both hand-offs"
 	@echo "make eco         a functional ECO on a routed top (ECO_PATCHES, ECO_BASE, ECO_START), outside sign-off"
-	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, DEF and SDC of both levels into build/handoff/release_2.0"
 	@echo "make check-flat  flat timing across the tile copies, on the final layouts"
 	@echo "make model       the ordering and hand-over models"
 	@echo "make mutant-proofs  proofs that two surviving mutants cannot be told apart under the reset rule"

@@ -216,27 +216,34 @@ layout:
 
 # Hand-off views of both levels: GDS, LEF, Liberty at each corner, netlist, parasitics, DEF, the constraints of
 # each mode and the pin order
-HANDOFF_DIR = build/handoff
-HANDOFF_MODES = func shift
+RELEASE ?= 2.0
+HANDOFF_DIR = build/handoff/release_$(RELEASE)
 
 # Write one level's constraints in one mode: $(1) level, $(2) its SDC, $(3) mode
 define handoff_sdc
 echo "handoff-sdc: $(1) in the $(3) mode"; \
 DESIGN=$(1) SDC=$(2) TILE_VIEWS=$(TILE_VIEWS_DIR) PLATFORM_DIR=$(ASAP7_DIR) FLOW_THREADS=$(THREADS) CORNERS=SS \
   STAGE_DIR=$(HANDOFF_DIR)/$(1) STAGE_IN=build/$(1)/final/$(1).odb HANDOFF_MODE=$(3) \
-  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(3).sdc $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/sdc_$(3).log 2>&1 \
+  HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(RELEASE)_$(3).sdc $(LAYOUT_RUN) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$(1)/sdc_$(3).log 2>&1 \
   || { tail -n 20 $(HANDOFF_DIR)/$(1)/sdc_$(3).log; exit 1; }
 endef
 
+# Every file carries the release in its name, so that releases can stand side by side; cell, pin and library
+# names inside the files do not change
 .PHONY: handoff handoff-sdc
 handoff: layout
 	$(MAKE) $(FINAL_VIEWS) views-top
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/raster_tile $(HANDOFF_DIR)/raster_partition
-	cp build/raster_tile/final/raster_tile.{gds,v,spef,def} $(TILE_VIEWS_DIR)/raster_tile{.lef,_slow.lib,_typical.lib,_fast.lib} \
-	  flow/raster_tile.pins $(HANDOFF_DIR)/raster_tile/
-	cp build/raster_partition/final/raster_partition.{gds,v,spef,def} \
-	  $(TOP_VIEWS_DIR)/raster_partition{.lef,_slow.lib,_typical.lib,_fast.lib} \
-	  flow/raster_partition.pins $(HANDOFF_DIR)/raster_partition/
+	@for ext in gds v spef def; do \
+	  cp build/raster_tile/final/raster_tile.$$ext $(HANDOFF_DIR)/raster_tile/raster_tile_$(RELEASE).$$ext; \
+	  cp build/raster_partition/final/raster_partition.$$ext $(HANDOFF_DIR)/raster_partition/raster_partition_$(RELEASE).$$ext; \
+	done
+	@for view in .lef _slow.lib _typical.lib _fast.lib; do \
+	  cp $(TILE_VIEWS_DIR)/raster_tile$$view $(HANDOFF_DIR)/raster_tile/raster_tile_$(RELEASE)$$view; \
+	  cp $(TOP_VIEWS_DIR)/raster_partition$$view $(HANDOFF_DIR)/raster_partition/raster_partition_$(RELEASE)$$view; \
+	done
+	@cp flow/raster_tile.pins $(HANDOFF_DIR)/raster_tile/raster_tile_$(RELEASE).pins
+	@cp flow/raster_partition.pins $(HANDOFF_DIR)/raster_partition/raster_partition_$(RELEASE).pins
 	$(MAKE) handoff-sdc
 
 # Write each level's constraints in each mode, with the sign-off helper's values resolved, into the hand-off
@@ -247,7 +254,7 @@ handoff-sdc:
 	@$(call handoff_sdc,raster_partition,$(TOP_SDC),func)
 	@$(call handoff_sdc,raster_partition,$(TOP_SDC),shift)
 	@rm -f $(HANDOFF_DIR)/*/sdc_*.log
-	@ls $(HANDOFF_DIR)/*/*.sdc
+	@ls $(HANDOFF_DIR)/*
 
 # Floorplan and scan check of each placed level
 .PHONY: check-floorplan-tile check-floorplan-top pictures
