@@ -15,6 +15,7 @@ module command_guard_miter #(
   input  logic        cfg_rready,
   input  logic        engine_active,
   input  logic        engine_error,
+  input  logic        drop_event,
   input  logic [7:0][31:0] counters
 );
   localparam int OUT_BITS = 1 + 1 + 1 + 2 + 1 + 1 + 32 + 2 + 1 + 1 + 4 + 32 + 32 + 16 + 16 + 32 + 32 + 1 + 1;
@@ -63,7 +64,7 @@ module command_guard_miter #(
         .cfg_awvalid, .cfg_awready, .cfg_awaddr, .cfg_wvalid, .cfg_wready, .cfg_wdata, .cfg_bvalid, .cfg_bready,
         .cfg_bresp, .cfg_arvalid, .cfg_arready, .cfg_araddr, .cfg_rvalid, .cfg_rready, .cfg_rdata, .cfg_rresp,
         .cfg_irq, .command_request, .command_value, .color_base, .depth_base, .color_pitch, .depth_pitch,
-        .clear_color, .clear_depth, .perf_clear, .mark_ack, .engine_active, .engine_error, .engine_mark,
+        .clear_color, .clear_depth, .perf_clear, .mark_ack, .engine_active, .engine_error, .engine_mark, .drop_event,
         .triangles (counters[0]), .drop_count (counters[1]), .fragments (counters[2]), .quads (counters[3]),
         .write_span (counters[4]), .busy_cycles (counters[5]), .stall_cycles (counters[6]),
         .resolve_cycles (counters[7]));
@@ -74,7 +75,7 @@ module command_guard_miter #(
         .cfg_awvalid, .cfg_awready, .cfg_awaddr, .cfg_wvalid, .cfg_wready, .cfg_wdata, .cfg_bvalid, .cfg_bready,
         .cfg_bresp, .cfg_arvalid, .cfg_arready, .cfg_araddr, .cfg_rvalid, .cfg_rready, .cfg_rdata, .cfg_rresp,
         .cfg_irq, .command_request, .command_value, .color_base, .depth_base, .color_pitch, .depth_pitch,
-        .clear_color, .clear_depth, .perf_clear, .mark_ack, .engine_active, .engine_error, .engine_mark,
+        .clear_color, .clear_depth, .perf_clear, .mark_ack, .engine_active, .engine_error, .engine_mark, .drop_event,
         .triangles (counters[0]), .drop_count (counters[1]), .fragments (counters[2]), .quads (counters[3]),
         .write_span (counters[4]), .busy_cycles (counters[5]), .stall_cycles (counters[6]),
         .resolve_cycles (counters[7]));
