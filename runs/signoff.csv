@@ -8,18 +8,18 @@ raster_partition,bench_mesh_fragments_per_cycle,9.34
 raster_partition,bench_one_tile_triangles_per_cycle,0.333
 raster_partition,bench_resolve_cycles,384
 raster_partition,bench_triangles_per_cycle,0.333
-raster_partition,cell_area_um2,6183.01
+raster_partition,cell_area_um2,6153.88
 raster_partition,core_area_um2,200670
 raster_partition,die_area_um2,200670
 raster_partition,excepted_endpoints,0
 raster_partition,exceptions,2
-raster_partition,hold_slack_ns,0.011181
+raster_partition,hold_slack_ns,0.011259
 raster_partition,period_ns,1
-raster_partition,power_mw,456.243
-raster_partition,setup_slack_ns,0.043555
-raster_partition,synth_cells,17694
-raster_partition,timed_endpoints,46636
-raster_partition,wire_length_um,1.07294e+06
+raster_partition,power_mw,274.964
+raster_partition,setup_slack_ns,0.019672
+raster_partition,synth_cells,17910
+raster_partition,timed_endpoints,46848
+raster_partition,wire_length_um,1.06691e+06
 raster_partition-eco,bench_busy_tile_triangles_per_cycle,0.334
 raster_partition-eco,bench_cycles,2911
 raster_partition-eco,bench_diagonal_fragments_per_cycle,41.87
