@@ -252,7 +252,7 @@ again.
      - The spare flops are marked once the tree is built, the ECO's sweep skips marked cells and spares, and its repair restores every mark that it lifts.
      - cell check (``make checks``, spare sets), ``make check-cells-spare-removed``
    * - 32
-     - The requirements ask that every cell serves the function, and the 168 spare cells drive nothing.
+     - The requirements ask that every cell serves the function, and the 144 spare cells (120 with 24 tie cells) drive nothing.
      - medium
      - No change. The release asks for spare cells so that a later change can be made in metal, which release 1.1 could not be. Their count, place and cost (18.2 um2) are given in the plan and the integration notes.
      - cell check

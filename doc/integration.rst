@@ -6,13 +6,78 @@ the chip's integration. It holds twelve copies of a hardened raster tile, 48
 SRAMs of the kit's 64x64 register file and the top's own logic, on one supply
 pair and two clocks.
 
-The current release is 1.1, which adds one interrupt cause to release 1.0 and
-was made as an ECO on release 1.0's routed top. The next section says what
-changed for you. Figures in the later sections come from the release run of
-release 1.0, commit ``7ba0352`` (``make release``), except where they name
-release 1.1. The power breakdown and the view check are steps of that run. The
-breakdown writes its tables to ``build/power/power_breakdown.rst``, so that
-they can be copied here after each release run.
+The current release is 2.0, which gates the clocks of the 48 SRAMs by their
+accesses and lays out the partition's top again with spare cells. The next
+section says what changed for you, and the section after it what release 1.1
+changed. Figures in the later sections come from the release run of release
+2.0, commit ``51c3f87`` (``make release``). The power breakdown and the view
+check are steps of that run. The breakdown writes its tables to
+``build/power/power_breakdown.rst``, so that they can be copied here after
+each release run.
+
+
+Release 2.0
+-----------
+
+Each SRAM's read clock and write clock now pass through a clock gate of their
+own, enabled by the SRAM's read or write enable, so a clock pin sees an edge
+only in a cycle in which the SRAM reads or writes. The function at every port
+and register is unchanged. The partition's power on sign-off's workload falls
+from 456.3 mW to 275.0 mW (see Power). The tile is release 1.0's, byte for
+byte. The top was synthesized, placed, clocked and routed again, with the
+outline, pins, pin order and SRAM placement of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - view
+     - release 2.0
+     - note
+   * - partition LEF
+     - unchanged
+     - the abstract written from the new layout equals release 1.1's byte for byte
+   * - pin order (``.pins``)
+     - unchanged
+     -
+   * - partition GDS, DEF, netlist, SPEF
+     - new
+     - a new layout of the top, with 96 SRAM clock gates and 144 spare cells
+   * - partition Liberty at SS, TT and FF
+     - new
+     - new insertion delays (see Clocks), held to the layout by ``make check-views``
+   * - partition SDC of both modes
+     - same budgets
+     - written again from the new database
+   * - scan chains
+     - unchanged
+     - the same 24 chains and lengths as release 1.1 (see Scan)
+   * - every tile file
+     - unchanged
+     - release 1.0's tile, byte for byte
+
+Budget 275.0 mW for the partition in place of 456.3 mW. The SRAMs' share
+rests on the kit's placeholder view, as before, so it is an estimate, but with
+gated clocks it now follows the accesses: 85.5 mW for the 48 SRAMs at the
+workload's duties of 21.2% reads and 40.1% writes.
+
+The SRAMs in scan: the gates' test enable is ``scan_en``, so in scan shift
+every SRAM clock runs, and the SRAMs take whatever the shifting port registers
+present, as in release 1.1. In capture each gate passes the edge that the
+captured enable allows. The SRAMs hold no scan state, and the scan chains do
+not observe the gates, so a stuck-at fault on a gate's enable or output is not
+testable by the chain patterns. Test the SRAMs and their gates with the
+memory test that the chip uses for them.
+
+The partition holds twelve sets of spare cells for later metal changes, one
+set above each tile in the band between the tiles and the SRAMs (see Spare
+cells). They drive nothing and do not change the function, equivalence or
+test patterns.
+
+``make handoff`` writes the 2.0 hand-off to ``build/handoff/release_2.0/``,
+with ``_2.0`` in every file name (``raster_partition_2.0.gds``,
+``raster_partition_2.0_slow.lib`` and so on). Cell, macro, pin and library
+names stay those of release 1.0.
 
 
 Release 1.1
@@ -72,8 +137,9 @@ change.
 Hand-off files
 --------------
 
-``make handoff`` copies the views of both levels into ``build/handoff/``, one
-folder for each level. You need the partition's files to place, route and time
+``make handoff`` copies the views of both levels into
+``build/handoff/release_2.0/``, one folder for each level, with the release in
+every file name, shown here without it. You need the partition's files to place, route and time
 the block in the chip. The tile's files are only needed if you analyse the
 partition flat, with the tile's netlist and parasitics in each of its copies,
 because the partition's views already contain the tiles.
@@ -184,8 +250,8 @@ Timing views against the layout
 with the level's Liberty view in a small wrapper and once with its routed
 netlist and SPEF, and compares the worst setup and hold slack of each port
 group and the first and last clock sink. Both sessions count the budgets from
-the clock edge at the port, so the slacks are not sign-off's. Any difference
-above 10 ps fails. In the release run every difference was below 2 ps.
+the clock edge at the port, so the slacks are not sign-off's. Any difference above 10 ps fails. In release 2.0's release run every
+difference was below 2 ps.
 
 .. list-table::
    :header-rows: 1
@@ -198,27 +264,27 @@ above 10 ps fails. In the release run every difference was below 2 ps.
    * - partition
      - ``prim_*``
      - 260
-     - 0.66 ps (``prim_ready`` setup, SS)
+     - 0.77 ps (``prim_ready`` setup, SS)
    * - partition
      - ``l2_*``
      - 624
-     - 1.13 ps (``l2_wdata[121]`` setup, SS)
+     - 1.12 ps (``l2_wdata[249]`` setup, SS)
    * - partition
      - ``cfg_*``
      - 103
-     - 1.45 ps (``cfg_rdata[22]`` setup, SS)
+     - 1.42 ps (``cfg_rdata[29]`` setup, SS)
    * - partition
      - resets
      - 2
-     - 0.30 ps (``reg_rst_n`` hold, FF)
+     - 0.34 ps (``reg_rst_n`` hold, FF)
    * - partition
      - scan
      - 49
-     - 1.30 ps (``scan_out[23]`` setup, FF)
+     - 1.08 ps (``scan_out[23]`` setup, FF)
    * - partition
      - clock insertion
      - 2
-     - 0.14 ps at ``clk``, 0.34 ps at ``reg_clk``
+     - 0.28 ps at ``clk``, 0.26 ps at ``reg_clk``
    * - tile
      - chain
      - 520
@@ -265,7 +331,7 @@ variation on the unshared branches. The partition's constraints add these 20 ps
 to the setup and hold uncertainty of every path between the two clocks, in both
 directions.
 
-The timing views in the hand-off of commit ``7ba0352`` state the insertion
+The timing views in the hand-off of commit ``51c3f87`` state the insertion
 delay from each clock port to the registers as a minimum and a maximum clock
 tree path, rising edge, for a transition at the port from 0 ps to the largest
 that the view accepts. For ``clk`` these include the registers inside the
@@ -283,22 +349,22 @@ tiles. Balance the chip's tree against them.
      - ``reg_clk`` max (ps)
    * - partition
      - SS
-     - 310.8 to 329.8
-     - 433.6 to 452.4
-     - 362.6 to 380.9
-     - 394.9 to 424.8
+     - 331.0 to 350.8
+     - 429.5 to 449.3
+     - 353.9 to 372.3
+     - 373.3 to 396.9
    * - partition
      - TT
-     - 246.6 to 258.7
-     - 350.7 to 362.6
-     - 287.7 to 299.5
-     - 339.9 to 360.8
+     - 261.5 to 274.8
+     - 339.5 to 352.5
+     - 284.6 to 296.6
+     - 314.5 to 335.8
    * - partition
      - FF
-     - 213.7 to 222.2
-     - 309.0 to 317.3
-     - 249.5 to 257.4
-     - 310.4 to 326.4
+     - 225.1 to 234.7
+     - 292.9 to 302.4
+     - 249.3 to 257.3
+     - 286.7 to 303.1
    * - tile
      - SS
      - 147.2 to 167.0
@@ -318,10 +384,10 @@ tiles. Balance the chip's tree against them.
      -
      -
 
-The largest transition that the partition's views accept is 312 to 313 ps at
-both clock ports, at every corner, and the tile's is 319 ps at its ``clk``. The
-pin capacitance is 7.8 to 8.3 fF at ``clk`` and 10.7 to 11.7 fF at ``reg_clk``
-(SS to FF). The ``reg_clk`` port also drives the first buffer of the arm that
+The largest transition that the partition's views accept is 316 to 317 ps at
+``clk`` and 312 to 313 ps at ``reg_clk``, at every corner, and the tile's is
+319 ps at its ``clk``. The pin capacitance is 5.4 to 5.9 fF at ``clk`` and
+12.0 to 13.0 fF at ``reg_clk`` (SS to FF). The ``reg_clk`` port also drives the first buffer of the arm that
 clocks the register chain's lockup latch at the east edge. Sign-off timed the block with a ``BUFx2_ASAP7_75t_R``
 driving every input port and 5 fF on every port.
 
@@ -395,26 +461,26 @@ crosses a 4 KB boundary.
 Power
 -----
 
-Budget 456.2 mW for the partition at TT and 1.0 GHz, on the workload that
+Budget 275.0 mW for the partition at TT and 1.0 GHz, on the workload that
 sign-off simulates (a clear, full-bin and mesh drawing, and a colour and a
 depth resolve, 2,911 cycles). This is sign-off's figure of the release run of
-commit ``7ba0352``. It is an estimate, because 322.2 mW of it rests on the
+commit ``51c3f87``. It is an estimate, because 143.1 mW of it rests on the
 SRAMs.
 
 Sign-off adds two figures for each SRAM. It computes the SRAM's power from the
-kit's timing view at the workload's activity (5.51 mW each, 264.6 mW in all),
-and then adds the specification's 1.2 mW for each SRAM (57.6 mW). The view
-gives each of the SRAM's two clock pins 1.345 pJ for every rising and every
-falling transition, whether the SRAM is read, written or idle, and both pins
-are tied to ``clk`` without a gate. Each SRAM therefore takes 5.38 pJ every
-cycle, or 5.51 mW with its leakage, 4.6 times the specification's figure. This
-makes the SRAMs the largest part of the budget. The view is the kit's
-placeholder for a register file (``fakeregfile_64x64``), not a model of the
-chip's memory, so neither figure describes that memory. Without the SRAMs the
-partition takes 134.0 mW (the tiles 123.1 mW and the top's cells 10.9 mW). To
-budget the chip's own memory, add 48 times its power with an ungated 1 GHz
-clock. With each SRAM at the specification's 1.2 mW alone, the partition takes
-191.6 mW.
+kit's timing view at the workload's activity (85.5 mW for the 48), and then
+adds the specification's 1.2 mW for each SRAM (57.6 mW). The view gives each
+of the SRAM's two clock pins 1.345 pJ for every rising and every falling
+transition. Each pin now passes through a gate that opens only in the cycles
+of its access, so an SRAM takes 2.69 pJ for each enabled pin in a cycle. On
+the workload the depth and stencil SRAMs are read and written in 40.1% of the
+cycles and the colour SRAMs read in 2.2% and written in 40.1%. In release 1.1
+both pins were tied to ``clk`` and every SRAM took 5.38 pJ a cycle, 264.6 mW
+in all. The view is the kit's placeholder for a register file
+(``fakeregfile_64x64``), not a model of the chip's memory, so neither figure
+describes that memory. To budget the chip's own memory, add 48 times its
+power at these duties. With each SRAM at the specification's 1.2 mW alone,
+the partition takes 189.5 mW.
 
 .. list-table::
    :header-rows: 1
@@ -423,15 +489,15 @@ clock. With each SRAM at the specification's 1.2 mW alone, the partition takes
    * - part of sign-off's figure
      - power (mW)
    * - top's cells, Liberty at the partition's workload
-     - 10.9
+     - 8.7
    * - SRAMs, Liberty view at the partition's workload
-     - 264.6
+     - 85.5
    * - tiles, 12 x 10.26 mW from the tile's sign-off
      - 123.1
    * - SRAMs, 48 x 1.2 mW, the specification's figure
      - 57.6
    * - total
-     - 456.2
+     - 275.0
 
 The tile's own sign-off runs the same partition workload with the tile's
 netlist in every copy, and gives one mean activity for each of its pins. The
@@ -440,8 +506,9 @@ for each copy. The breakdown below reads both levels' final netlists and
 parasitics together, with the tile's activity in every copy and the partition's
 activity for the rest. Every pin of both levels has the workload's activity, so
 no part rests on a default toggle rate. Each tile copy comes to 10.32 mW,
-against 10.26 mW in the tile's sign-off. The top's clock network takes 6.4 mW
-(1.4% of the figure), so it is not a significant part.
+against 10.26 mW in the tile's sign-off. The 96 SRAM clock gates take 0.17 mW,
+and the top's clock network 4.1 mW, against 6.4 mW in release 1.0, since its
+leaf buffers now drive a gate's 2.4 fF in place of an SRAM pin's 25 fF.
 
 .. list-table::
    :header-rows: 1
@@ -467,45 +534,51 @@ against 10.26 mW in the tile's sign-off. The top's clock network takes 6.4 mW
      - the tile's sign-off workload
    * - tiles, logic
      - 422340
-     - 17.55
+     - 17.53
      - 1.03
-     - 18.58
+     - 18.56
      - the tile's sign-off workload
    * - SRAMs, Liberty view
      - 48
-     - 258.42
+     - 79.32
      - 6.19
-     - 264.61
+     - 85.51
+     - the partition's sign-off workload
+   * - SRAM clock gates
+     - 96
+     - 0.16
+     - 0.00
+     - 0.17
      - the partition's sign-off workload
    * - top, clock network
-     - 901
-     - 6.37
-     - 0.05
-     - 6.42
+     - 636
+     - 4.08
+     - 0.03
+     - 4.11
      - the partition's sign-off workload
    * - top, registers
-     - 4810
-     - 1.58
+     - 4837
+     - 1.57
      - 0.00
      - 1.58
      - the partition's sign-off workload
    * - top, logic
-     - 47292
-     - 2.87
-     - 0.13
-     - 2.99
+     - 47078
+     - 2.84
+     - 0.14
+     - 2.98
      - the partition's sign-off workload
    * - all cells
-     - 579071
-     - 391.56
+     - 578715
+     - 210.27
      - 7.90
-     - 399.46
+     - 218.18
      -
 
-The flat total of 399.5 mW leaves out the specification's 1.2 mW for each SRAM,
-which sign-off adds. Logic includes the fill and decap cells, and the tap
-cells, which have no timing view, are left out. Registers include the scan
-lockup latches.
+The flat total of 218.2 mW leaves out the specification's 1.2 mW for each SRAM,
+which sign-off adds. Logic includes the fill and decap cells and the spare
+cells, and the tap cells, which have no timing view, are left out. Registers
+include the scan lockup latches.
 
 The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
 2 um straps at an 8 um pitch for each rail. It expects the package's bumps on a
@@ -513,8 +586,8 @@ The partition has one supply pair, ``VDD`` and ``VSS``, on an M8 and M9 mesh of
 partition's lower-left corner with ``VDD`` bumps at x = 25 + 50i um and
 y = 45 + 50j um and ``VSS`` bumps at x = 50 + 50i um and y = 20 + 50j um. These
 put a row of each rail's bumps over the band between the tiles and the SRAMs,
-which draws the most current. The static drop that sign-off reports (1.87% on ``VDD``
-and 1.68% on ``VSS``, against the specification's 2.25% for the top) is
+which draws the most current. The static drop that sign-off reports (1.48% on
+``VDD`` and 1.56% on ``VSS``, against the specification's 2.25% for the top) is
 computed with exactly these feed points and with the SRAMs' estimated power, so
 it is an estimate as well. If the chip's bump grid sits elsewhere, the
 partition's drop must be analysed again.
@@ -526,11 +599,13 @@ Scan
 The partition has 24 scan chains, which share ``scan_en``. Chains 0 to 19 run
 through the tile row, entering tile 0 on the west edge and passing each tile's
 own chain of the same number to tile 11. Chains 20 to 22 hold the top's
-registers on ``clk``, and chain 23 those on ``reg_clk``. Lengths come from the
-scan chain trace of release 1.1's layout. Release 1.1 added one flop to chain
-20 (1,509 flops in release 1.0, inverted) and two to chain 23 (277 in
-release 1.0), so test patterns of release 1.0 must be generated again for
-these two chains.
+registers on ``clk``, and chain 23 those on ``reg_clk``. Lengths come from the scan chain trace of release 2.0's layout and equal
+release 1.1's. Release 1.1 added one flop to chain 20 (1,509 flops in release
+1.0, inverted) and two to chain 23 (277 in release 1.0), so test patterns of
+release 1.0 must be generated again for these two chains. Release 2.0's top
+is a new layout, so generate its patterns from its own netlist. The 24 spare
+flops are on no chain, and the SRAMs and their clock gates are not observed by
+the chains (see Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -570,3 +645,21 @@ quarter of the period (2.5 ns) each way. Every chain ends on a lockup latch
 that is transparent while its clock is low, so ``scan_out`` changes after the
 falling edge of the chain's clock rather than the rising one. A chain marked
 inverted delivers the complement of the value shifted in.
+
+
+Spare cells
+-----------
+
+Twelve sets of spare cells stand in the band between the tiles and the SRAMs,
+one set above the middle of each tile, for later changes in metal. Each set
+holds two scan flops (``SDFHx1``), a ``NAND2x1``, a ``NOR2x1``, an
+``AOI22x1``, an ``OAI22x1``, two ``INVx1`` and two ``BUFx2``, all RVT, and two
+``TIELOx1`` cells that hold every input at 0, the flops' clocks too. Every
+output is open. The cells are marked do-not-touch, so no repair of the flow
+sizes, buffers or removes them, and the project's cell check counts every set
+in the final layout. Sign-off's equivalence and RTL checks pass with them,
+since they drive nothing, and coverage and mutants run on the RTL, which does
+not hold them. To use a spare, disconnect its inputs from the tie net, connect
+them and its output, and route the changed nets.
+
+.. include:: spare_cells.rst
