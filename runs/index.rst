@@ -487,3 +487,43 @@ figures of the last whole sign-off run of each level, written by
      - 0
      - 
      - README
+   * - route-9
+     - top
+     - routed: gated SRAM clocks, leaf clusters of 20 um (the flow's figures); tree 40 ps late
+     - +16.4
+     - 0
+     - +11.9 (FF)
+     - none
+     - 0
+     - 6,409
+     - ``release_2_0.rst``
+   * - route-10
+     - top
+     - routed: leaf clusters of 40 um (the flow's figures); sign-off failed the register clock's port skew
+     - +31.1
+     - 0
+     - +11.0 (FF)
+     - none
+     - 0
+     - 6,114
+     - ``release_2_0.rst``
+   * - route-11
+     - top
+     - GDS, whole sign-off with ``--release`` (release 2.0): lockup latch on its pin's row
+     - +19.7
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,154
+     - ``release_2_0.rst``
+   * - flat-12
+     - partition
+     - flat timing, both levels' final layouts (release 2.0)
+     - +26.2
+     - 0
+     - +11.4 (FF)
+     - 
+     - 
+     - 
+     - ``release_2_0.rst``

@@ -195,3 +195,25 @@ The line of mutant 91 in the top's ``mutants.csv``, before and after::
 Mutants 5, 11 and 102 of the top's draw and 93 of the tile's are still listed
 as survivors, with the same text as in the release run. The bars (26 of 30
 and 14 of 20) are met at both levels, as they were before.
+
+Release 2.0
+-----------
+
+The top's draw on release 2.0's RTL catches 28 of 30 and 19 of 20 mutants,
+with the same survivors 5, 11 and 102. ``make mutant-proofs`` was run again on
+this RTL. Its first run failed the two proofs of mutant 11, because the
+command guard miter left the register block's ``drop_event`` input, new in
+release 1.1, undriven in each copy, so the two copies saw different free
+values. With the input shared by both copies, every job gave its expected
+answer::
+
+  mutant proofs: command_guard PASS in 74 s, as expected
+  mutant proofs: command_guard_any_start PASS in 261 s, as expected
+  mutant proofs: command_guard_short_reset FAIL in 25 s, as expected
+  mutant proofs: PASS
+
+No mutant of the draw touches the SRAM wrapper's gates. A mutant that held a
+gate open would change nothing at the ports, since an SRAM keeps its read data
+while its read enable is low, so the bench could not catch it.
+``make check-sram-gates`` counts the gated edges of every SRAM instead, and
+fails on the ungated clock.
