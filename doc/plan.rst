@@ -30,6 +30,8 @@ quads belong to different tiles. A tile's quads form an 8x8 lattice with a step
 of 8 pixels in x and 6 in y. Its local quad address is ``(qy div 3) · 8 + (qx
 div 4)``, which fills a 64-word SRAM exactly. With 16 tiles a tile would own 48
 quads, and no other count from 10 to 16 divides the bin evenly within 64 words.
+The tile is built for twelve: its lattice period of three quad rows and its local
+address are fixed, and the RTL refuses any other ``NUM_TILES`` at elaboration.
 
 Each tile writes one quad a cycle into four SRAMs at the top: depth and stencil
 for the upper and the lower pixel pair of each quad, and colour for the same
@@ -261,8 +263,8 @@ partition of 1099.4 x 182.5 um, or 6.02:1. A band of 15.4 um, which the top's
 cell area alone would call for, crowded the routes between the tiles and the
 SRAMs so much that the repair on them missed setup by about 1 ns. The
 partition holds 464,742 cells after synthesis (12 x 37,254 + 17,694), a third
-above the estimate of 350,000. Sixteen tiles gave 611,755 with the tile of 16
-scan chains, so ``NUM_TILES`` stays at 12.
+above the estimate of 350,000. A synthesis of the top at sixteen tiles, on the
+twelve-tile raster tile, gave 611,755, so ``NUM_TILES`` is 12, the count built.
 
 The tile's chain pins (``chain_`` and ``scan_``) sit on its west and east edges
 at identical offsets on one layer, so that each channel carries straight wires

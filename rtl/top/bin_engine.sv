@@ -61,6 +61,12 @@ module bin_engine #(
   output logic                      write_first
 );
 
+  // The walk's groups and words match the tiles' lattice and local addresses for twelve tiles only
+  if (NUM_TILES != 12 || NUM_GROUPS != 3) begin : gen_tile_count_refused
+    $error("bin_engine: NUM_TILES = %0d, NUM_GROUPS = %0d is refused; the raster tile serves 12 tiles in 3 groups only",
+           NUM_TILES, NUM_GROUPS);
+  end
+
   localparam int ROWS = 48;
   localparam int OUTSTANDING = 8;
   localparam int CREDITS = 5;

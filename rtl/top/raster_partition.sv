@@ -60,6 +60,12 @@ module raster_partition #(
   localparam int NUM_GROUPS = NUM_TILES / 4;
   localparam int ENGINE_GROUP = NUM_GROUPS / 2;
 
+  // The raster tile's quad lattice (a period of three quad rows) and its local addresses serve three
+  // rows of four tiles: any other count is refused at elaboration.
+  if (NUM_TILES != 12) begin : gen_tile_count_refused
+    $error("raster_partition: NUM_TILES = %0d is refused; the raster tile serves 12 tiles only", NUM_TILES);
+  end
+
   // resets
   logic                      core_rst_n_port;
   logic [NUM_GROUPS-1:0]     core_rst_n_tree;
