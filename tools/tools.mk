@@ -11,8 +11,9 @@
 #   TILE_NETLIST, TOP_NETLIST            synthesized netlists
 #   TILE_LIB_SLOW                        the tile's slow view, read by synth-top once it exists
 #   TILE_EQ_NETLIST                      the netlist that equiv-tile proves (default TILE_NETLIST)
-#   TOP_PARAMETERS                       parameter overrides of the top, as NUM_TILES=16 (none by default)
-# and the targets synth-tile, synth-top and equiv-tile.
+#   TOP_PARAMETERS                       parameter overrides of the top (none by default); the raster tile serves
+#                                        NUM_TILES = 12 only, the count built, and the RTL refuses any other
+# and the targets synth-tile, synth-top, equiv-tile and check-tile-count.
 
 # Tools
 SYNTH      ?= gatesyn
@@ -298,3 +299,34 @@ check-sram-gates-ungated: $(SIM_CELL_MODELS)
 .PHONY: check-sram-gates-case
 check-sram-gates-case:
 	$(call sram_gate_sim,$(TOP_CHECK_DIR)/sram_gates_ungated,workload,-DSRAM_GATE_CASE_UNGATED)
+
+# Tile count
+# The raster tile serves twelve tiles only, so the top must refuse any other NUM_TILES at elaboration: ten and
+# sixteen in the simulator, sixteen in synthesis (which stops at its read of the RTL). Twelve must elaborate in
+# the simulator, as the control.
+TILE_COUNT_DIR = build/checks/tile_count
+
+.PHONY: check-tile-count
+check-tile-count: $(SIM_CELL_MODELS)
+	@mkdir -p $(TILE_COUNT_DIR)
+	@status=0; \
+	  for n in 12 10 16; do \
+	    log=$(TILE_COUNT_DIR)/elab_$$n.log; \
+	    $(SIMULATE) elab --top raster_partition -G NUM_TILES=$$n -v $(SIM_CELL_MODELS) $(TOP_RTL) $(SIM_SRAM_MODEL) \
+	      > $$log 2>&1; code=$$?; \
+	    refused=$$(grep -c "NUM_TILES = $$n is refused" $$log); \
+	    if [ $$n -eq 12 ]; then \
+	      if [ $$code -eq 0 ] && [ $$refused -eq 0 ]; then echo "tile count $$n: elaborated, as it must"; \
+	      else echo "tile count $$n: FAIL, exit $$code, log in $$log"; status=1; fi; \
+	    elif [ $$code -ne 0 ] && [ $$refused -gt 0 ]; then echo "tile count $$n: refused at elaboration, as it must"; \
+	    else echo "tile count $$n: FAIL, exit $$code and $$refused refusals, log in $$log"; status=1; fi; \
+	  done; \
+	  log=$(TILE_COUNT_DIR)/synth_16.log; \
+	  SYNTH_TOP=raster_partition SYNTH_OUT=$(TILE_COUNT_DIR)/synth_16 SYNTH_SDC=$(TOP_SDC) SYNTH_RTL="$(TOP_RTL)" \
+	    SYNTH_MACRO_LIBS="$(SRAM_LIB)" SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEF)" SYNTH_BLACKBOXES=raster_tile \
+	    SYNTH_PARAMETERS=NUM_TILES=16 $(SYNTH) tools/synth.tcl > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "NUM_TILES = 16 is refused" $$log; then \
+	    echo "tile count 16: refused by synthesis, as it must"; \
+	  else echo "tile count 16: FAIL in synthesis, exit $$code, log in $$log"; status=1; fi; \
+	  if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
+	  exit $$status
