@@ -63,9 +63,10 @@ ci-early:
 	$(SIGNOFF) run $(TOP_CONFIG) --early build/raster_partition/legalize/raster_partition.def -D tile_views=build/raster_tile/abstract \
 	  --out build/ci/top_early
 
-# Hold the placed levels to the floorplan and scan targets, and the SRAM clock gates to the accesses
+# Hold the placed levels to the floorplan and scan targets, the top to the one tile count that the tile serves,
+# and the SRAM clock gates to the accesses
 ci-checks:
-	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin
+	$(MAKE) check-floorplan-tile check-floorplan-top check-floorplan-moved-pin check-floorplan-underfilled check-tile-count
 	$(MAKE) check-scan-tile check-reset-rtl check-cells-slvt-heavy check-scan-chain-cut check-scan-chain-long check-scan-gate-disabled
 	$(MAKE) check-sram-gates check-sram-gates-ungated
 

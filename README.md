@@ -115,7 +115,8 @@ dropped-triangle interrupt (`runs/release_1_1.rst`).
   and sign-off's power leaves out glitches.
 * The tile (37,254 cells) and the partition (464,958 cells) are a third above
   the requirements' estimates. Twelve tiles stay nearer 350,000 cells than
-  sixteen (611,755). The sign-off configurations carry the specification's
+  sixteen, and twelve is the only count that the tile serves: the RTL refuses
+  any other ``NUM_TILES`` at elaboration (``make check-tile-count``). The sign-off configurations carry the specification's
   locked planned sizes, 56,000 cells for the tile and 28,000 for the top.
 * The diagonal split reaches 41.87 fragments a cycle, where the review
   expected about 44, because the row look-ahead costs one cycle for every row
