@@ -279,6 +279,21 @@ build/raster_partition/layout.png: build/raster_partition/$(PICTURE_STAGE)/raste
 	DESIGN=raster_partition DEF=build/raster_partition/$(PICTURE_STAGE)/raster_partition.def PLATFORM_DIR=$(ASAP7_DIR) \
 	  TILE_LEF=$(TILE_VIEWS)/raster_tile.lef IMAGE=$@ IMAGE_WIDTH=1600 $(PYTHON_EXE) scripts/draw_layout.py > $(@D)/layout_png.log 2>&1
 
+# Show that the check fails on a tile whose core was grown until its placed utilization lies just below 58%,
+# and on that item alone
+.PHONY: check-floorplan-underfilled
+check-floorplan-underfilled: build/raster_tile/legalize/raster_tile.odb
+	@mkdir -p build/raster_tile/check
+	DEF=build/raster_tile/legalize/raster_tile.def BAD_DEF=build/raster_tile/check/underfilled.def PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) tests/cases/floorplan_underfilled.tcl > build/raster_tile/check/underfilled.log 2>&1
+	@grep "^Added" build/raster_tile/check/underfilled.log
+	! DESIGN=raster_tile DEF=build/raster_tile/check/underfilled.def PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > build/raster_tile/check/underfilled_check.log 2>&1
+	@grep "^MISS" build/raster_tile/check/underfilled_check.log
+	@test "$$(grep -c '^MISS' build/raster_tile/check/underfilled_check.log)" = 1 && \
+	  grep -q '^MISS placed utilization' build/raster_tile/check/underfilled_check.log
+	@echo "$@: the floorplan check failed on the utilization alone, as it must"
+
 # Show that the check fails on a tile whose chain pins are not level
 .PHONY: check-floorplan-moved-pin
 check-floorplan-moved-pin: build/raster_tile/legalize/raster_tile.odb

@@ -186,8 +186,8 @@ if {$design eq "raster_tile"} {
   set utilization [expr {100 * $logic_area / $core_area}]
   item "utilization setting" [expr {$core_utilization == 0.58}] "$core_utilization"
   # The floorplan sizes the core at 58% of the synthesized cell area; port buffers and the placement
-  # repair then add a few points, so the placed figure may lie up to 4 points above the target.
-  item "placed utilization 58% to 62%" [expr {$utilization >= 56 && $utilization <= 62}] [format "%.1f%% (%.0f of %.0f um2)" $utilization $logic_area $core_area]
+  # repair then add a few points, so the placed figure lies from the 58% target up to 4 points above it.
+  item "placed utilization 58% to 62%" [expr {$utilization >= 58 && $utilization <= 62}] [format "%.1f%% (%.0f of %.0f um2)" $utilization $logic_area $core_area]
 
   # Pin sides and offsets
   check_side chain_in_* west
