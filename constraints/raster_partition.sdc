@@ -96,7 +96,8 @@ set_input_delay {*}$register -max 1000 [get_ports reg_rst_n]
 set_input_delay {*}$register -min 0 [get_ports reg_rst_n]
 
 # Scan
-# Chain ports give the tester a quarter of the period each way; chain 19 belongs to the register clock.
+# Chain ports give the tester a quarter of the period each way; chains 0 to 22 belong to the core clock and
+# chain 23 to the register clock.
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 if {$mode eq "flow"} {

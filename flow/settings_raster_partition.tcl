@@ -52,7 +52,7 @@ set bump_origins {VDD {25.0 45.0} VSS {50.0 20.0}}
 set source_step 4.0
 
 # Scan chains by clock: chain ports scan_in[first:last] and scan_out[first:last]; chains
-# 0 to 15 run through the tile row, and the last tile's outputs reach the ports
+# 0 to 19 run through the tile row, and the last tile's outputs reach the ports
 set scan_chains {clk {20 22} reg_clk {23 23}}
 set tile_scan_chains {0 19}
 set lockup_latch DLLx1_ASAP7_75t_R
