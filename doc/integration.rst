@@ -404,7 +404,10 @@ alone does.
 Each reset is registered at the boundary, and the core reset then passes
 through a pipelined tree before it reaches the tiles and the top's groups. The
 table gives the edge at which each group of registers is reset, counting the
-first edge of the reset's own clock that samples the port low as edge 1.
+first edge of the reset's own clock that samples the port low as edge 1. When
+the core reset ends, counting the first edge that samples the port high as
+edge 1, the counters count again from edge 3 and edge 9, and ``l2_bready`` and
+``l2_rready`` rise at edge 5, with the bin engine.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +425,10 @@ first edge of the reset's own clock that samples the port low as edge 1.
    * - tiles, bin engine, bin buses, buffer select
      - 5
      - boundary register, two tree stages and the block's own register
-   * - performance counters of the tiles
+   * - ``TRIANGLES``, ``DROP_COUNT``, ``STALL_CYCLES``
+     - 3
+     - boundary register and one counter stage
+   * - ``FRAGMENTS``, ``QUADS``, ``BUSY_CYCLES``, ``WRITE_SPAN``, ``RESOLVE_CYCLES``
      - 9
      - boundary register, two tree stages and five counter stages
    * - ``cfg_awready``, ``cfg_wready``, ``cfg_arready`` (``reg_clk`` edges)

@@ -406,9 +406,12 @@ strobe is high. Every burst moves
 one bin row of 8 beats. At most 8 read bursts and 8 write bursts are
 outstanding. Write data may run ahead of its address. A response other than
 OKAY (``00``) or EXOKAY (``01``) marks the command as failed (``STATUS.error``,
-interrupt cause ``error``), and the command still runs to its end. Read data
-of a failed burst is written into the tile buffer as received. The master holds
-``l2_bready`` and ``l2_rready`` high except in reset.
+interrupt cause ``error``, both set when the command ends), and the command
+still runs to its end. Read data of a failed burst is written into the tile
+buffer as received. The master holds ``l2_bready`` and ``l2_rready`` high
+except in reset: they are low from the first core edge that samples ``rst_n``
+low, and high from the fifth core edge after ``rst_n`` rises, counting the
+first edge that samples it high as the first.
 
 
 AXI4-Lite slave (registers)
@@ -454,24 +457,40 @@ colour or both:
    * - command
      - effect
    * - clear
-     - every pixel of each selected surface takes ``CLEAR_DEPTH`` or ``CLEAR_COLOR``; 64 cycles
+     - every pixel of each selected surface takes ``CLEAR_DEPTH`` or ``CLEAR_COLOR``; the writes take 64 cycles
    * - load
-     - each selected surface is read from the L2 into the tile buffer, 48 row bursts each, depth first
+     - each selected surface is read from the L2 into the tile buffer, 48 row bursts each, depth first, rows 0 to 47 in ascending order
    * - resolve
-     - each selected surface is written from the tile buffer to the L2, 48 row bursts each, depth first
+     - each selected surface is written from the tile buffer to the L2, 48 row bursts each, depth first, rows 0 to 47 in ascending order
 
-A command takes effect at a triangle boundary, which is a cycle in which no
-beat of an unfinished triangle has been accepted. From then on ``prim_ready``
-stays low until the command ends. Every triangle accepted before the boundary
-is drawn before the command reads or writes the tile buffer, and every
-triangle accepted after the command is drawn after it ends. A command with no
-surface selected, or with an operation code of 0, ends at once and only sets
-``done``. A colour resolve sends its 384 write beats in 384 consecutive
-cycles when the L2 accepts every cycle.
+Below, W is the register clock edge at which a command's write response rises
+(``cfg_bvalid``), and core edges are counted from W. A command takes effect at
+a triangle boundary, which is a cycle in which no beat of an unfinished
+triangle has been accepted: the first boundary at or after core edge W + 4.
+``prim_ready`` falls at that edge B, so the beats accepted up to B go ahead of
+the command, and it stays low until the command ends. Every triangle accepted
+before the boundary is drawn before the command reads or writes the tile
+buffer, and every triangle accepted after the command is drawn after it ends.
+With idle tiles at B, a load's or resolve's first address valid rises at
+B + 9. A colour resolve sends its 384 write beats in 384 consecutive cycles
+when the L2 accepts every cycle.
 
-The command ends when its last write response or its last read beat has been
-received, or when its last clear write has been made. ``STATUS.busy`` falls,
-and the interrupt cause ``done`` (and ``error`` if a response failed) is set.
+A command ends at a core edge X that carries a register clock edge:
+
+* a load or a resolve: the first such edge at or after E + 7, where E is the
+  core edge at which its last read beat or its last write response is
+  accepted;
+* a clear: the first such edge at or after E + 6, where E is the edge of its
+  last clear write. With idle tiles at B, X is B + 78; tiles that are still
+  drawing earlier triangles at B delay the writes, and X, until they are done;
+* a command with no surface selected, or with an operation code of 0, takes no
+  boundary and ends at X = W + 6.
+
+``STATUS.busy`` falls at X + 4, and the interrupt cause ``done`` (and the cause
+``error`` and ``STATUS.error`` if a response failed) is set at X + 6, the
+second and third register clock edges after X. A core reset first sampled low
+before X ends the command as aborted instead (see Resets); one first sampled
+low at X or later leaves it done.
 
 
 Registers
@@ -497,7 +516,7 @@ returns a write's new value only if its ``cfg_rvalid`` rises after that write's
    * - ``0x000``
      - ``ID``
      - RO
-     - ``0x5241_0000 | NUM_TILES``
+     - ``0x5241_0000 | NUM_TILES``, ``0x5241_000C`` with the twelve tiles built
    * - ``0x010``
      - ``COLOR_BASE_LO``
      - RW
@@ -537,7 +556,7 @@ returns a write's new value only if its ``cfg_rvalid`` rises after that write's
    * - ``0x034``
      - ``STATUS``
      - RO
-     - bit 0 ``busy``, bit 1 ``error`` (the last command had a failed response), bit 2 ``aborted`` (the last command was ended by a core reset)
+     - bit 0 ``busy``, bit 1 ``error`` (the last command had a failed response; set when it ends), bit 2 ``aborted`` (the last command was ended by a core reset)
    * - ``0x038``
      - ``IRQ_ENABLE``
      - RW
@@ -583,15 +602,21 @@ returns a write's new value only if its ``cfg_rvalid`` rises after that write's
      - RO
      - cycles from the first to the last write beat of the latest resolve, inclusive
 
-The register reset sets every register to 0 except ``ID``, ``STATUS.busy``
-and the counters. The counters are 32 bits and wrap. ``PERF_CLEAR`` clears
-them at the second core edge after the register clock edge at which its write
-takes effect. An event that would count at that core edge is lost, and every
-later one is counted.
+Bits that the table does not name read 0 and ignore writes. The register reset
+sets every register to 0 except ``ID``, ``STATUS.busy`` and the counters. The
+counters are 32 bits and wrap. ``PERF_CLEAR`` clears them at the second core
+edge after the register clock edge at which its write takes effect. An event
+that would count at that core edge is lost, and every later one is counted.
 They count core cycles, live in the core domain, and reset with the core
-reset. A value read is the counter's value at a core edge that coincides with
-a register clock edge during the read, so a counter read while it is counting
-is accurate to a few cycles.
+reset. Counting the first core edge that samples ``rst_n`` low as edge 1,
+``TRIANGLES``, ``DROP_COUNT`` and ``STALL_CYCLES`` read 0 from edge 3, and
+``FRAGMENTS``, ``QUADS``, ``BUSY_CYCLES``, ``WRITE_SPAN`` and
+``RESOLVE_CYCLES`` from edge 9. After the reset, counting the first edge that
+samples ``rst_n`` high as edge 1, the first group counts again from edge 3 and
+the second from edge 9; events before then are not counted. A value read is
+the counter's value at a core edge that coincides with a register clock edge
+during the read, so a counter read while it is counting is accurate to a few
+cycles.
 
 ``cfg_irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. It is
 registered, so it changes at the same register clock edge as the bits that
@@ -694,9 +719,9 @@ Resets
    * - reset
      - effect
    * - ``rst_n`` alone
-     - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running ends with ``STATUS.aborted`` and the interrupt cause ``aborted``. ``IRQ_STATUS.dropped`` keeps its value. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
+     - the primitive input, the tiles and the bin engine return to idle; any triangle in flight is lost without a count; an L2 transfer in flight is abandoned (the L2 port shares this reset); the counters clear. The tile buffer and the registers keep their contents. A command that was pending or running and whose end X (see Bin commands) comes after the first edge that samples ``rst_n`` low ends with ``STATUS.aborted`` and the interrupt cause ``aborted``, set at the first register clock edge at or after the seventh core edge after that edge, and sets no ``done``. ``IRQ_STATUS.dropped`` keeps its value. ``prim_ready``, ``l2_bready``, ``l2_rready`` and every ``l2_*valid`` are low in reset.
    * - ``reg_rst_n`` alone
-     - the registers return to their reset values (``IRQ_STATUS.dropped`` too, which records no drop before the edge at which ``reg_rst_n`` is first sampled high), and ``cfg_irq`` falls, at the second register clock edge at which ``reg_rst_n`` is sampled low, because the reset is registered once at the boundary, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them within a few cycles of the write, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
+     - the registers return to their reset values (``IRQ_STATUS.dropped`` too, which records no drop before the edge at which ``reg_rst_n`` is first sampled high), and ``cfg_irq`` falls, at the second register clock edge at which ``reg_rst_n`` is sampled low, because the reset is registered once at the boundary, and the slave answers nothing while in reset (``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` low). A command in flight runs to its end with the parameters that it took when it was written (the core takes them at the second core edge after the register clock edge at which the write takes effect, before it waits for a triangle boundary); ``STATUS.busy`` reads 1 until it ends, and its end then sets ``done``.
    * - both
      - as each alone
 

@@ -361,9 +361,12 @@ The models settled these rules, which the RTL follows:
 * The forwarded value is the D24S8 word pair that the SRAM holds after the
   write, so a quad that enables no byte carries the old word that it read.
 * The preselect register takes the deeper sources newest first.
-* The register block keeps sampling the core's engine-active level through a
-  register reset. A core flag set at a command's normal end and cleared when
-  the next command is taken tells done from aborted, and no reset clears it.
+* The register block keeps sampling the core's engine-active level and the bin
+  engine's core-reset marker through a register reset. Every core reset sets
+  the marker, and it stays set until the register block has acknowledged it.
+  A fall of the active level that the register block samples while the marker
+  reads clear ends the command as done; a marker sampled at or before that
+  fall, with a command pending or active, ends it as aborted.
 * ``rst_n`` is held low for at least two core cycles, so that a register clock
   edge sees it. A command written in the register cycle in which ``rst_n`` is
   first sampled low is answered OKAY and then ends as aborted.
