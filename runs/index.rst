@@ -527,3 +527,23 @@ figures of the last whole sign-off run of each level, written by
      - 
      - 
      - ``release_2_0.rst``
+   * - route-12
+     - top
+     - GDS, whole sign-off with ``--release`` at ``77486c9``: the tile-count refusal; both levels byte for byte release 2.0's
+     - +19.7
+     - 0
+     - +11.3 (FF)
+     - none
+     - 0
+     - 6,154
+     - ``release_2_0_resign.rst``
+   * - flat-13
+     - partition
+     - flat timing, both levels' final layouts (``77486c9``)
+     - +26.2
+     - 0
+     - +11.4 (FF)
+     - 
+     - 
+     - 
+     - ``release_2_0_resign.rst``
