@@ -14,25 +14,32 @@ chip integration are in `doc/integration.rst`.
 The picture is drawn by `scripts/draw_layout.py` (`make pictures`) from the
 routed top of release 2.0.
 
-This is release 2.0, from commit `51c3f87`. Each of the 96 SRAM clock pins is
-gated by its own access, which takes the partition's power on sign-off's
-workload from 456.3 mW to 275.0 mW, and the top is laid out again with twelve
-sets of spare cells. The tile is release 1.0's, byte for byte. `make release`
-ran end to end on a clean checkout of that commit: both levels gave SIGNOFF
-PASS with `--release`, and the project's checks, flat timing, the view checks,
-the power breakdown and the hand-off passed (`runs/release_2_0.rst`).
+This is release 2.0. Each of the 96 SRAM clock pins is gated by its own
+access, which takes the partition's power on sign-off's workload from
+456.3 mW to 275.0 mW, and the top is laid out again with twelve sets of spare
+cells. The tile is release 1.0's, byte for byte. Commit `77486c9` adds an
+elaboration error for any tile count but twelve, a 58% floor on the placed
+tile's utilization check, two corrected scan-chain comments and the
+specification's command-end timing. Its layout is release 2.0's byte for byte
+at both levels, and `make release` ran end to end on a clean checkout of it:
+both levels gave SIGNOFF PASS with `--release`, and the project's checks,
+flat timing, the view checks, the power breakdown and the hand-off passed
+(`runs/release_2_0_resign.rst`).
 
 | release | commit | what | how to rebuild it |
 |---|---|---|---|
 | 1.0 | `7ba0352` | both levels from the RTL | `make signoff` on a checkout of that commit |
 | 1.1 | `27de53b` | 1.0 and the dropped-triangle interrupt, as an ECO on 1.0's routed top | `make signoff` on a checkout of that commit (it builds 1.0 and applies the ECO) |
 | 2.0 | `51c3f87` | 1.1 with gated SRAM clocks and spare cells, the top laid out again | `make release` on a checkout of that commit |
+| 2.0 | `77486c9` | the same layout, with tile counts other than 12 refused by the RTL | `make release` on a checkout of that commit |
 
 ## Targets and results
 
-Every figure comes from the release run of commit `51c3f87` (`make release`
-on a clean checkout, `runs/release_2_0.rst`), except the mutant proofs, which
-ran at commit `e567d81` on the same RTL.
+Every figure comes from the release run of commit `77486c9` (`make release`
+on a clean checkout, `runs/release_2_0_resign.rst`), whose figures equal
+release 2.0's, except the mutant proofs, which ran at commit `e567d81` on the
+RTL before the tile-count refusal, and the placed tile utilization, from the
+CI run of `77486c9`.
 
 | target | specification | result | status |
 |---|---|---|---|
@@ -50,7 +57,8 @@ ran at commit `e567d81` on the same RTL.
 | clock skew across all tiles | 100 ps; release 2.0 asks at most release 1.1's 83.5 ps | 84.0 ps at SS, 60.7 ps at FF (derates counted) | 100 ps met; 83.5 ps missed by 0.5 ps |
 | register clock's lockup latch, port skew | 100 ps; release 2.0 asks at most 93.9 ps at FF | 63.3 ps at FF, 40.5 ps at SS | met |
 | hold buffers | under 8% of tile cell area; release 2.0 asks at most 4.58% of the top's | tile 4.05%; top 5.00% | 8% met; 4.58% missed |
-| tile utilization | 58% | 58% set, 64.6% routed (sign-off) | met |
+| tile utilization | 58% | 58% set, 60.5% placed (floorplan check, 58% to 62%), 64.6% routed (sign-off) | met |
+| tile count | 10 to 16 accepted by the requirements; the tile serves 12 | `NUM_TILES` 12 built; 10 and 16 refused at elaboration by the simulator and synthesis (`make check-tile-count`) | met |
 | channels between tiles | at most 10 um | 8.64 um | met |
 | outline | about 6:1, goals 10,758 um2 (tile) and 200,670 um2 (partition) | 6.02:1 (1099.4 x 182.5 um); 10,758 and 200,670 um2 | met |
 | routing layers | tile M1-M5, top M1-M7, M8-M9 power | as required; 0 router violations at both levels | met |
@@ -64,6 +72,15 @@ ran at commit `e567d81` on the same RTL.
 
 ## What is closed
 
+* A top with any `NUM_TILES` but 12 now stops at elaboration, since the
+  tile's quad lattice and local address serve twelve tiles only; at sixteen
+  it drew into the wrong tile-buffer words. The placed tile's utilization
+  check holds the 58% floor that it reports, and fails a tile placed at
+  57.9%. The interface specification gives the core edge at which each
+  command ends, when `busy`, `done`, `error` and `aborted` change, when a
+  command takes its triangle boundary, the reset timing of the L2 readies
+  and the counters, the row order of loads and resolves, and that unnamed
+  register bits read 0.
 * Release 2.0 gates every SRAM clock pin by its own access. The plan derives
   the gates' budgets, their behaviour in scan and in each reset and the
   expected power from the counted duties (21.2% reads and 40.1% writes on
@@ -87,8 +104,12 @@ dropped-triangle interrupt (`runs/release_1_1.rst`).
 
 ## What is open or was not checked
 
-* `make signoff` was not run on its own for release 2.0. Its steps are those
-  of `make release` without the release bars, which passed.
+* `make signoff` was not run on its own for release 2.0 or for `77486c9`. Its
+  steps are those of `make release` without the release bars, which passed.
+* The specification gives a clear's end for idle tiles only; with triangles
+  still drawing, its writes wait for them, and no bound is given. Its command
+  timing was measured on an idle partition with a scratch bench that was not
+  kept, and no test of the project holds the design to those figures.
 * Two margins that release 2.0 was to keep moved, with their causes in
   `runs/release_2_0.rst`: the skew across the tiles rose from 83.5 to 84.0 ps
   (limit 100 ps), and hold buffers from 4.57% to 5.00% of the top's cell
@@ -115,9 +136,9 @@ dropped-triangle interrupt (`runs/release_1_1.rst`).
   and sign-off's power leaves out glitches.
 * The tile (37,254 cells) and the partition (464,958 cells) are a third above
   the requirements' estimates. Twelve tiles stay nearer 350,000 cells than
-  sixteen, and twelve is the only count that the tile serves: the RTL refuses
-  any other ``NUM_TILES`` at elaboration (``make check-tile-count``). The sign-off configurations carry the specification's
-  locked planned sizes, 56,000 cells for the tile and 28,000 for the top.
+  sixteen, and twelve is the only count that the tile serves. The sign-off
+  configurations carry the specification's locked planned sizes, 56,000 cells
+  for the tile and 28,000 for the top.
 * The diagonal split reaches 41.87 fragments a cycle, where the review
   expected about 44, because the row look-ahead costs one cycle for every row
   that holds no covered quad.
@@ -138,10 +159,11 @@ file is for and what changed between releases:
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: lock, design, bench, mutant and coverage checks at both levels, the tile and top flows to legalized placement, equivalence of the placed tile netlist with the RTL, the early sign-off at both levels, the floorplan, scan, reset and cell checks, and the SRAM gate count (about 10 minutes) |
+| `.ci/run` (`make ci`) | the test command: lock, design, bench, mutant and coverage checks at both levels, the tile and top flows to legalized placement, equivalence of the placed tile netlist with the RTL, the early sign-off at both levels, the floorplan, tile-count, scan, reset and cell checks, and the SRAM gate count (about 10 minutes) |
 | `make layout` | both levels to GDS, the top on the routed tile's views |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of the tile and the top, and the project's own checks on the top's layout |
-| `make release` | `make signoff` with the release bars, then the view checks, the power breakdown, the hand-off and the pictures (113 minutes with 8 threads) |
+| `make release` | `make signoff` with the release bars, then the view checks, the power breakdown, the hand-off and the pictures (95 minutes with 8 threads) |
+| `make check-tile-count` | the top elaborated with 12, 10 and 16 tiles: only 12 may elaborate |
 | `make check-sram-gates` | every SRAM clock pin's edges against its accesses, in the bench's workload, bin and reset runs |
 | `make spare-list` | the table of spare cells in the integration notes, from the final layout |
 | `make eco` | a functional ECO on a routed top, as release 1.1 was made: patches named in `ECO_PATCHES` applied to a copy, the patched top synthesized, and the ECO's stages to GDS (outside sign-off) |
