@@ -471,9 +471,12 @@ triangle has been accepted: the first boundary at or after core edge W + 4.
 the command, and it stays low until the command ends. Every triangle accepted
 before the boundary is drawn before the command reads or writes the tile
 buffer, and every triangle accepted after the command is drawn after it ends.
-With idle tiles at B, a load's or resolve's first address valid rises at
-B + 9. A colour resolve sends its 384 write beats in 384 consecutive cycles
-when the L2 accepts every cycle.
+Every transfer, an abort included, passes along the tile row before the
+command can start. Let T be the core edge of the last transfer (a beat or an
+abort) accepted up to B, or B - 1 if that edge is B. With no triangle left to
+draw, a load's or resolve's first address valid rises at the later of B + 9
+and T + 23. A colour resolve sends its 384 write beats in 384 consecutive
+cycles when the L2 accepts every cycle.
 
 A command ends at a core edge X that carries a register clock edge:
 
@@ -481,8 +484,9 @@ A command ends at a core edge X that carries a register clock edge:
   core edge at which its last read beat or its last write response is
   accepted;
 * a clear: the first such edge at or after E + 6, where E is the edge of its
-  last clear write. With idle tiles at B, X is B + 78; tiles that are still
-  drawing earlier triangles at B delay the writes, and X, until they are done;
+  last clear write. With no triangle left to draw, X is the first such edge
+  at or after the later of B + 78 and T + 92. Tiles that are still drawing
+  earlier triangles at B delay the writes, and X, until they are done;
 * a command with no surface selected, or with an operation code of 0, takes no
   boundary and ends at X = W + 6.
 
