@@ -72,31 +72,29 @@ CI run of `77486c9`.
 
 ## What is closed
 
-* A top with any `NUM_TILES` but 12 now stops at elaboration, since the
-  tile's quad lattice and local address serve twelve tiles only; at sixteen
-  it drew into the wrong tile-buffer words. The placed tile's utilization
-  check holds the 58% floor that it reports, and fails a tile placed at
-  57.9%. The interface specification gives the core edge at which each
-  command ends, when `busy`, `done`, `error` and `aborted` change, when a
-  command takes its triangle boundary, the reset timing of the L2 readies
-  and the counters, the row order of loads and resolves, and that unnamed
-  register bits read 0.
+* Twelve is the only tile count built, because the tile's quad lattice and
+  local address serve twelve tiles. The RTL refuses any other `NUM_TILES` at
+  elaboration (`make check-tile-count`). The placed tile's utilization check
+  holds the 58% floor that it reports. The interface specification gives the
+  core edge at which each command ends, when `busy`, `done`, `error` and
+  `aborted` change, when a command takes its triangle boundary and how the
+  last transfer before it delays the command, the reset timing of the L2
+  readies and the counters, the row order of loads and resolves, and that
+  unnamed register bits read 0.
 * Release 2.0 gates every SRAM clock pin by its own access. The plan derives
   the gates' budgets, their behaviour in scan and in each reset and the
   expected power from the counted duties (21.2% reads and 40.1% writes on
-  average), and a review of the plan before the RTL found eight faults, which
-  the plan now answers (review rows 27 to 34). The SRAMs' view power fell from
-  264.6 to 85.5 mW, as the plan expected, and the gates take 0.17 mW.
+  average), and design review rows 27 to 34 give the faults found in that
+  plan before the RTL, with their fixes. The SRAMs' view power is 85.5 mW,
+  against 264.6 mW ungated, as the plan expected, and the gates take 0.17 mW.
 * The top has twelve spare sets, listed with their locations in the
   integration notes, marked do-not-touch, kept off the scan chains and out of
   an ECO's sweep.
-* Release 1.1's RTL and bench are folded into the sources, and `tb/` equals
-  the locked bench. The ECO stages stay in `flow/` for the next ECO.
-* The register clock's lockup latch, whose port skew passed by 6.1 ps at FF in
-  releases 1.0 and 1.1, now passes by 36.7 ps, since its arm runs on its pin's
-  row.
-* `make mutant-proofs` passes again on the new RTL, after a fix to the command
-  guard miter, which had left release 1.1's new input undriven.
+* Release 1.1's RTL and bench are part of the sources, and `tb/` equals the
+  locked bench. The ECO stages stay in `flow/` for the next ECO.
+* The register clock's lockup latch passes its port skew by 36.7 ps at FF,
+  since its arm runs on its pin's row.
+* `make mutant-proofs` passes on release 2.0's RTL.
 
 Releases 1.0 and 1.1 closed the rest: the clock tree's split gates, SRAM lead
 and latch arm (`runs/route_sixth.rst`), the view checks, and the ECO of the
@@ -106,10 +104,16 @@ dropped-triangle interrupt (`runs/release_1_1.rst`).
 
 * `make signoff` was not run on its own for release 2.0 or for `77486c9`. Its
   steps are those of `make release` without the release bars, which passed.
-* The specification gives a clear's end for idle tiles only; with triangles
-  still drawing, its writes wait for them, and no bound is given. Its command
-  timing was measured on an idle partition with a scratch bench that was not
-  kept, and no test of the project holds the design to those figures.
+* The specification gives a command's start and a clear's end only for
+  tiles with no triangle left to draw. With triangles still drawing, the
+  command waits for them, and no bound is given. Its command timing was
+  measured in the simulator with scratch benches that were not kept, and no
+  test of the project holds the design to those figures.
+* The four-state reset check (`scripts/reset_x_tb.sv`) raises the register
+  clock at the core clock's falling edge, although its comment says that the
+  rising edges are aligned. It checks that no control output is unknown after
+  reset under that clocking only, not under the aligned clocks that the
+  specification gives.
 * Two margins that release 2.0 was to keep moved, with their causes in
   `runs/release_2_0.rst`: the skew across the tiles rose from 83.5 to 84.0 ps
   (limit 100 ps), and hold buffers from 4.57% to 5.00% of the top's cell
