@@ -473,10 +473,10 @@ before the boundary is drawn before the command reads or writes the tile
 buffer, and every triangle accepted after the command is drawn after it ends.
 Every transfer, an abort included, passes along the tile row before the
 command can start. Let T be the core edge of the last transfer (a beat or an
-abort) accepted up to B, or B - 1 if that edge is B. With no triangle left to
-draw, a load's or resolve's first address valid rises at the later of B + 9
-and T + 23. A colour resolve sends its 384 write beats in 384 consecutive
-cycles when the L2 accepts every cycle.
+abort) accepted up to B. With no triangle left to draw, a load's or resolve's
+first address valid rises at the later of B + 9 and T + 22. A colour resolve
+sends its 384 write beats in 384 consecutive cycles when the L2 accepts every
+cycle.
 
 A command ends at a core edge X that carries a register clock edge:
 
@@ -485,7 +485,7 @@ A command ends at a core edge X that carries a register clock edge:
   accepted;
 * a clear: the first such edge at or after E + 6, where E is the edge of its
   last clear write. With no triangle left to draw, X is the first such edge
-  at or after the later of B + 78 and T + 92. Tiles that are still drawing
+  at or after the later of B + 78 and T + 91. Tiles that are still drawing
   earlier triangles at B delay the writes, and X, until they are done;
 * a command with no surface selected, or with an operation code of 0, takes no
   boundary and ends at X = W + 6.
